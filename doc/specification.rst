@@ -69,7 +69,8 @@ trellis runs over window samples 0 to ``N_END - 1`` with
 ``S = 4`` the span of the jitter solver. Later samples cannot change a
 central decision or a record. Each lane then sends its end marker at a fixed
 latency, with or without a record in the same cycle, even if its central region
-held no transition. A full-sector pass is about 10,600 cycles.
+held no transition. A pass therefore takes ``N_END`` cycles plus the lane's
+pipeline latency.
 
 Pass 0 uses the table written over APB. Every later pass uses the table that
 the estimator built from the records of the pass before. After the last pass
@@ -113,7 +114,7 @@ Add-compare-select, for each state, with path metrics modulo ``2**20``::
     pm'[s] = c ? cand1 : cand0
 
 Before sample 0 every path metric is 0 and every survivor bit is 0. The largest
-branch metric is 134,121 and the trellis memory is three bits, so the spread of
+branch metric is 134,113 and the trellis memory is three bits, so the spread of
 the path metrics stays below ``2**19`` and the modulo compare is exact.
 
 Survivors
@@ -134,7 +135,8 @@ Decision store and flips
 
 Decision ``i`` of the window is bit ``i mod 64`` of word ``i / 64``. Only the
 central words, 4 to ``4 + Q/64 - 1``, are defined, compared and sent out. The
-two decision memories swap roles every pass. In pass ``p >= 1`` the lane counts
+two decision memories swap roles every pass: pass ``p`` writes
+``u_decision_ram0`` when ``p`` is even and ``u_decision_ram1`` when it is odd. In pass ``p >= 1`` the lane counts
 ``flips``, the central decisions that differ from pass ``p - 1``. Pass 0 reports
 0 flips.
 
@@ -374,7 +376,9 @@ Each bridge half is reset by both resets, the other domain's through a
 synchronizer of its own whose assertion and release are both synchronized. The
 receiving half masks its request or acknowledge strobe while that synchronized
 reset is asserted, and the sending half holds its toggle, address and data
-until the receiving half is in reset. A synchronized core-in-reset flag lets the
+until the receiving half is in reset. After a reset the sending half starts no
+new toggle until the receiving half has left reset, which it learns from its own
+synchronized copy of the other domain's reset. A synchronized core-in-reset flag lets the
 APB half answer at once with ``apb_pslverr``. The core reset reaches the
 partitions as a registered synchronous reset. Flip-flops other than the
 synchronizers use synchronous reset, because ASAP7 has no scan flop with an
@@ -409,3 +413,46 @@ The project's own models of both macros (``rtl/sim/``) follow the LEF pins: a
 write replaces the word, and read data is undefined after a cycle with
 ``ce_in`` low. The kit's models OR each write into the old word and are not
 used.
+
+Power
+-----
+
+Partitions route signals on M1 to M6 and end their grid on M6 straps, which are
+their supply pins. The top routes signals on M1 to M7, carries power on M8 and
+M9, and reaches each partition's M6 pins through M7. The static drop limit of 3%
+per rail is shared as 2.25% for the top and 0.75% for each partition, taking
+4 mW for each active 256x128 SRAM and 2.5 mW for each 256x64. Because the drops
+of the two levels add, the top's drop analysis loads each partition's M6 supply
+pins with that partition's full sustained power (its SRAMs at these figures plus
+its measured cell power), and fails if a partition has no load.
+
+Standard-cell power with the clocks running and no sector loaded must be at
+most 15% of that on the sustained workload. The gate at each partition's clock
+entry is what makes this possible, and the top's own units have gates too. LVT
+is the primary threshold (flip-flops and clock tree), and SLVT is kept to at
+most 32% of the cells of each level and of the whole.
+
+Clock tree
+----------
+
+``clk`` enters on the north edge and is taken to the crossing at the centre,
+from where short, matched branches reach the four lane clock pins, the
+estimator's and the top's units. Each partition's tree starts at its own clock
+gate, so partition insertion delay includes the gate. The top's tree is
+balanced to the partitions' insertion delay as their abstracts give it, and
+hold between partitions is closed on this tree in flat timing across both
+levels. In a lane the SRAM clock pins are taken from an earlier point of the
+tree than the flip-flops that drive them, because the SRAM input hold of 50 ps
+would otherwise cost thousands of hold buffers, and setup into the SRAMs has
+ample slack.
+
+Test
+----
+
+Every flip-flop except synchronizer and reset-synchronizer stages is on a scan
+chain. Flip-flops are mapped to ``DFFHQN`` and swapped to ``SDFH`` by a database
+script, and chains are stitched by location, one clock domain a chain. Each
+partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, declared in
+the RTL with the outputs tied low, and the top joins them to its own nine
+chains as :doc:`interface` (section Scan) describes. Shift runs at 100 MHz on
+both clocks.

@@ -1,0 +1,20 @@
+HUNAN-NRE
+=========
+
+HUNAN-NRE is the retry-time media-noise jitter re-estimator of the read
+channel. When a sector fails LDPC decoding, it redetects the sector's buffered
+samples in four lanes and learns per-pattern noise statistics from the
+sector's own transition jitter, so each pass after the first runs on a
+branch-metric table learned from the pass before. It is built in ASAP7 for a
+900 MHz core clock, with four lane partitions, one estimator partition and a
+top, about 122,000 cells and 20 SRAMs.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   floorplan
+   partitions
+   integration
+   design_review
