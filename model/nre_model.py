@@ -130,6 +130,18 @@ def parse_pkg(path=PKG_PATH):
             consts[name] = values
         else:
             consts[name] = _parse_number(value)
+    # Tables held as functions, one case item per index
+    for m in re.finditer(r'function\s+automatic\b[^;]*?\b(\w+)\s*\(\s*input[^;]*;(.*?)endfunction', text, flags=re.S):
+        name, body = m.group(1), m.group(2)
+        items = re.findall(r"(\d+)'d(\d+)\s*:\s*" + name + r"\s*=\s*([^;]+);", body)
+        if not items:
+            continue
+        values = {}
+        for _width, index, value in items:
+            values[int(index)] = _parse_number(value.replace(' ', ''))
+        if sorted(values) != list(range(len(values))):
+            raise ModelError('%s does not list every index' % name)
+        consts[name.upper()] = [values[i] for i in range(len(values))]
     return consts
 
 

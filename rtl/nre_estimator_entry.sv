@@ -2,7 +2,7 @@
 // The position and width means of the pattern's class arrive in turn, are
 // weighted by the pattern's sensitivities and added to the base variance. The
 // variance is then normalized to its leading bit, and its top bits index
-// RECIP_TABLE and LOG2_TABLE.
+// recip_table and log2_table.
 module nre_estimator_entry
   import nre_pkg::*;
 (
@@ -29,24 +29,14 @@ module nre_estimator_entry
   localparam int MSB_WIDTH      = 5;
   localparam int LOG_WIDTH      = 16;
 
-  typedef logic [LOG_WIDTH-1:0] log_table_t [32];
-  typedef logic [LOG_WIDTH-1:0] msb_table_t [VAR_WIDTH];
-
-  // LOG2_TABLE and the leading bit position, each already times LOG_SCALE
-  function automatic log_table_t scaled_log2();
-    for (int index = 0; index < 32; index++) begin
-      scaled_log2[index] = LOG_WIDTH'(LOG_SCALE * int'(LOG2_TABLE[index]));
-    end
+  // Leading bit position and LOG2_TABLE, each times LOG_SCALE
+  function automatic logic [LOG_WIDTH-1:0] scaled_msb(input logic [MSB_WIDTH-1:0] msb);
+    scaled_msb = LOG_WIDTH'(LOG_SCALE * 32) * LOG_WIDTH'(msb);
   endfunction
 
-  function automatic msb_table_t scaled_msb();
-    for (int index = 0; index < VAR_WIDTH; index++) begin
-      scaled_msb[index] = LOG_WIDTH'(LOG_SCALE * 32 * index);
-    end
+  function automatic logic [LOG_WIDTH-1:0] scaled_log2(input logic [4:0] index);
+    scaled_log2 = LOG_WIDTH'(LOG_SCALE) * LOG_WIDTH'(log2_table(index));
   endfunction
-
-  localparam log_table_t LOG2_SCALED = scaled_log2();
-  localparam msb_table_t MSB_SCALED = scaled_msb();
 
   function automatic logic [MSB_WIDTH-1:0] var_msb(input logic [VAR_WIDTH-1:0] value);
     var_msb = '0;
@@ -66,7 +56,7 @@ module nre_estimator_entry
   logic [SENS_WIDTH+MSQ_LOW_WIDTH-1:0]  part_low;
   logic [SENS_WIDTH+MSQ_HIGH_WIDTH-1:0] part_high;
 
-  assign sensitivity = in_width ? SENS_WIDTH'(WID_SENS[in_pattern]) : POS_SENS[in_pattern];
+  assign sensitivity = in_width ? SENS_WIDTH'(wid_sens(in_pattern)) : pos_sens(in_pattern);
 
   always_ff @(posedge clk) begin
     part_valid <= reset_n && in_valid;
@@ -166,8 +156,8 @@ module nre_estimator_entry
   logic [INVVAR_WIDTH-1:0] recip_shifted;
   logic [LOG_WIDTH-1:0]    log_product;
 
-  assign recip_shifted = RECIP_TABLE[recip_index] >> (norm_msb - MSB_WIDTH'(5));
-  assign log_product = MSB_SCALED[norm_msb] + LOG2_SCALED[log_index];
+  assign recip_shifted = recip_table(recip_index) >> (norm_msb - MSB_WIDTH'(5));
+  assign log_product = scaled_msb(norm_msb) + scaled_log2(log_index);
 
   always_ff @(posedge clk) begin
     out_valid <= reset_n && norm_valid;

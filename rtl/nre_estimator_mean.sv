@@ -1,5 +1,5 @@
 // Mean squared jitter of one class sum, one sum a cycle.
-// The count is normalized to pick a reciprocal from RECIP_TABLE, the 36-bit
+// The count is normalized to pick a reciprocal from recip_table, the 36-bit
 // sum is multiplied by it into carry-save form, the two vectors are added in
 // two halves, and the product is shifted down by 12 plus the count's leading
 // bit position.
@@ -55,7 +55,7 @@ module nre_estimator_mean
     norm_pattern <= in_pattern;
     norm_width <= in_width;
     norm_sum <= in_sum;
-    norm_recip <= RECIP_TABLE[recip_index];
+    norm_recip <= recip_table(recip_index);
     norm_msb <= msb_now;
     norm_empty <= (in_count == '0);
   end
