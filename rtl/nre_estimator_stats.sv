@@ -74,9 +74,9 @@ module nre_estimator_stats
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CLASSES; c++) begin
-      for (int pair = 0; pair < 2; pair++) begin
+  for (genvar c = 0; c < NUM_CLASSES; c++) begin : gen_select
+    for (genvar pair = 0; pair < 2; pair++) begin : gen_select_pair
+      always_ff @(posedge clk) begin
         take_first[c][pair] <= reset_n && class_hit[2*pair][c] && !class_hit[2*pair+1][c];
         take_second[c][pair] <= reset_n && !class_hit[2*pair][c] && class_hit[2*pair+1][c];
         take_both[c][pair] <= reset_n && class_hit[2*pair][c] && class_hit[2*pair+1][c];

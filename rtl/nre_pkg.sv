@@ -2,7 +2,7 @@
 package nre_pkg;
 
   // Jitter classes and survivor depth
-  localparam int NUM_CLASSES    = 16;
+  localparam int NUM_CLASSES    = 8;
   localparam int SURVIVOR_DEPTH = 32;
   localparam int SOLVER_SPAN    = 4;
 
