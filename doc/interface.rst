@@ -311,8 +311,12 @@ periods of the slower clock and one bridge handshake round trip.
    * - ``rst_n`` alone
      - ``smp_ready``, ``dec_valid`` and ``tbl_valid`` fall at once. Any pass
        ends, every stream is emptied and every core register returns to its
-       reset value. An APB access during the reset, or one in flight when it
-       begins, completes with ``apb_pslverr`` and has no effect. An access that
+       reset value. An APB access that begins during the reset completes with
+       ``apb_pslverr`` and has no effect. An access in flight when the reset
+       begins completes normally if the core answered it within three
+       ``apb_clk`` periods of the assertion, and with ``apb_pslverr``
+       otherwise. Either way the registers hold their reset values after the
+       reset. An access that
        begins within four ``apb_clk`` periods after ``rst_n`` rises completes
        either with ``apb_pslverr`` and no effect or normally. Later accesses
        complete normally.

@@ -1007,6 +1007,7 @@ module nre_tb;
     logic [31:0] status;
     bit slave_error;
     bit completed;
+    bit done_before;
     bit start_possible;
 
     random_prelude(core);
@@ -1046,26 +1047,27 @@ module nre_tb;
     join
 
     // Outcome of the swept access
+    done_before = completed && apb_done_time < reset_assert_time;
     if (!completed) sweep_dropped++;
-    else if (apb_done_time < reset_assert_time) sweep_before++;
+    else if (done_before) sweep_before++;
     else if (slave_error) sweep_refused++;
     else begin
       sweep_late++;
       if (apb_done_time - reset_assert_time > sweep_late_ns) sweep_late_ns = apb_done_time - reset_assert_time;
     end
-    if (completed && apb_done_time < reset_assert_time) begin
+    if (done_before) begin
       if (slave_error) fail($sformatf("access to %s completed before the reset but with apb_pslverr", register_name(address)));
       else if (kind == 2 && read_data !== old_value) fail($sformatf("read of %s gave 0x%08h, expected 0x%08h", register_name(address), read_data, old_value));
       else if (kind == 1 && !core) shadow_write(address, data);
     end else if (core && !apb) begin
       if (!completed) fail("access in flight at the core reset never completed");
-      else if (!slave_error && apb_done_time > reset_assert_time + 3.0 * APB_PERIOD_NS) fail($sformatf("access to %s completed %0.1f ns into the core reset without apb_pslverr", register_name(address), apb_done_time - reset_assert_time));
+      else if (!slave_error && apb_done_time > reset_assert_time + RESET_FLAG_PERIODS * APB_PERIOD_NS) fail($sformatf("access to %s completed %0.1f ns into the core reset without apb_pslverr", register_name(address), apb_done_time - reset_assert_time));
       else if (!slave_error && kind == 2 && read_data !== old_value) fail($sformatf("read of %s at the core reset gave 0x%08h", register_name(address), read_data));
     end
 
     // A write in flight at an APB reset lands once or not at all, which the
     // first access after the reset reads back
-    if (!core && kind == 1 && !(completed && apb_done_time < reset_assert_time)) begin
+    if (!core && kind == 1 && !done_before) begin
       apb_access(1'b0, address, '0, 1'b0, read_data, slave_error, completed);
       if (slave_error) fail("first read after the APB reset refused with apb_pslverr");
       else if (read_data === data) shadow_write(address, data);
@@ -1077,7 +1079,7 @@ module nre_tb;
     if (kind == 0 && start_possible) begin
       reg_read(ADDR_STATUS, status);
       reg_expect(ADDR_ERROR, '0);
-      if (completed && apb_done_time < reset_assert_time && !status[STATUS_BUSY]) fail("start completed before the APB reset but STATUS.BUSY is clear");
+      if (done_before && !status[STATUS_BUSY]) fail("start completed before the APB reset but STATUS.BUSY is clear");
       if (status[STATUS_BUSY]) begin
         sweep_starts++;
         stream_sector(0, 0, 0);

@@ -50,4 +50,9 @@ package nre_tb_pkg;
   localparam realtime APB_PERIOD_NS = 10.0;
   localparam int POST_RESET_GRACE_PERIODS = 4;
 
+  // The core-in-reset flag reaches the APB half through a synchronizer with
+  // synchronized assertion, so an access in flight can still complete
+  // normally this many apb_clk periods after rst_n falls
+  localparam int RESET_FLAG_PERIODS = 3;
+
 endpackage
