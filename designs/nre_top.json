@@ -72,6 +72,7 @@
       "+test=two_sectors",
       "+test=const_lane",
       "+test=early",
+      "+test=table_b",
       "+test=backpressure +seed=3",
       "+test=apb",
       "+test=reset_core +seed=5",

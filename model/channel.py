@@ -51,6 +51,21 @@ def default_table(base_var=64):
     return [nre_model.pack_entry(ideal_of_pattern(p), invvar, logvar) for p in range(16)]
 
 
+def uneven_table(base_var=40):
+    """Initial table whose entries differ from pattern to pattern: ideal values
+    offset by -7 to +8 LSB, invvar of base_var scaled by 0.75 to 1.69 and
+    logvar shifted by -16 to +44, so that every bit of an entry takes both
+    values somewhere."""
+    invvar, logvar = nre_model.inv_log(base_var)
+    table = []
+    for p in range(16):
+        ideal = max(-128, min(127, ideal_of_pattern(p) + (p % 16) - 7))
+        scaled = min(4095, invvar * (12 + p) // 16)
+        shifted = max(0, min(4095, logvar + 4 * p - 16))
+        table.append(nre_model.pack_entry(ideal, scaled, shifted))
+    return table
+
+
 def gaussian(rng):
     return sum(rng.random() for _ in range(12)) - 6.0
 

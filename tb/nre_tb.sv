@@ -931,9 +931,14 @@ module nre_tb;
         end else if (phase == 1) begin
           while (!(first_seen && !intake_open) && cycle < limit) @(posedge clk);
           repeat (1 + random_below(2 * (quarter_bits + 256))) @(posedge clk);
-        end else begin
+        end else if (phase == 2) begin
           target = 1 + random_below(decision_beats - 2);
           while (dec_count < target && cycle < limit) @(posedge clk);
+        end else begin
+          // Table beat offered and held, so tbl_valid must fall with rst_n alone
+          tbl_hold_low = 1'b1;
+          while (tbl_valid !== 1'b1 && cycle < limit) @(posedge clk);
+          repeat (1 + random_below(4)) @(posedge clk);
         end
         if (cycle >= limit) abort_bench($sformatf("sector stopped before the reset in phase %0d", phase));
         if (dec_count == decision_beats && tbl_count == TABLE_ENTRIES) fail($sformatf("sector ended before the reset in phase %0d", phase));
@@ -951,6 +956,7 @@ module nre_tb;
     join
     dec_stall_percent = 0;
     tbl_stall_percent = 0;
+    tbl_hold_low = 1'b0;
 
     access_after_reset(1'b1, apb);
     check_settings(TABLE_ENTRIES);
@@ -1454,7 +1460,7 @@ module nre_tb;
 
   task automatic test_reset(input bit core, input bit apb);
     if (core) begin
-      for (int phase = 0; phase < 3; phase++) core_reset_in_traffic(apb, phase);
+      for (int phase = 0; phase < 4; phase++) core_reset_in_traffic(apb, phase);
     end else begin
       apb_reset_in_traffic();
     end
@@ -1504,6 +1510,10 @@ module nre_tb;
       end
       "early": begin
         load_case("early");
+        run_case(0, 0, 0, 1'b1);
+      end
+      "table_b": begin
+        load_case("table_b");
         run_case(0, 0, 0, 1'b1);
       end
       "backpressure": test_backpressure();
