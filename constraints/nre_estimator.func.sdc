@@ -1,0 +1,35 @@
+# Estimator partition, functional mode (ps, fF)
+
+# Clock
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode
+# Scan is off in operation, which also holds the clock gate's test enable low.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets, from the mean clock arrival at the estimator's registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Control block and lanes, both ways
+set inputs [get_ports {rst_n scan_en scan_mode scan_in[*] rec*_* cfg_* ctl_*}]
+set_input_delay {*}$outside -max 630 $inputs
+set_input_delay {*}$outside -min 20 $inputs
+set_output_delay {*}$outside -max 630 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Clock gate enable
+set_input_delay {*}$outside -max 500 [get_ports clk_en]
+set_input_delay {*}$outside -min 20 [get_ports clk_en]

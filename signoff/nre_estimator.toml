@@ -1,0 +1,37 @@
+# Estimator partition
+include = "signoff/nre_estimator.limits.toml"
+design = "designs/nre_estimator.json"
+
+[files]
+synth = "build/synth/nre_estimator/1_synth.v"
+odb = "build/nre_estimator/6_final.odb"
+gds = "build/nre_estimator/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nre_estimator.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nre_estimator.shift.sdc"]
+
+# Port budgets from the partitions document. The clock gate's enable is
+# captured at the root of the estimator's tree, ahead of the registers.
+[[timing.port]]
+name = "clk_en"
+input_ns = [0.020, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.020, 0.630]
+output_ns = [0.0, 0.630]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis, and the RTL ties scan_out low"
