@@ -1,0 +1,280 @@
+Floorplan
+=========
+
+The top level is a 2:1 rectangle holding four lane partitions, the estimator
+partition and the top's own logic. The samples enter on the west edge and the
+decisions and tables leave on the east edge, but the heaviest sustained traffic
+runs between the four lanes and the estimator. We therefore put the estimator
+at the centre, put the lanes around it, and bring every lane's ports to one
+point, the crossing of the mid channel and the centre column.
+
+.. code-block:: text
+
+    north: apb_*, clocks, resets, scan
+   +--+----------------+-----------+----------------+--+
+   |w |  u_lane0 (R0)  |  control  |  u_lane1 (MY)  |e |
+   |e |                |  block    |                |a |
+   |s |            pins|           |pins            |s |
+   |t |================ mid channel =================|t |
+   |  |            pins| estimator |pins            |  |
+   |  |  u_lane2 (MX)  |  pins at  |  u_lane3 (R180)|  |
+   |  |                |  north end|                |  |
+   +--+----------------+-----------+----------------+--+
+    smp_* west                          dec_*, tbl_* east
+
+The floorplan script (``flow/nre_top/floorplan.tcl``) finds every partition and
+port by query and takes the sizes from the partitions' abstracts, so the
+numbers below follow the abstracts when the partitions change.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - source
+   * - lane partition
+     - 176.256
+     - 112.320
+     - lane abstract
+   * - estimator partition
+     - 70.848
+     - 112.320
+     - estimator abstract
+   * - mid channel
+     - 444.960 (lane to lane)
+     - 11.880 (44 rows)
+     - set here
+   * - plain channel beside the estimator
+     - 10.800 (200 sites)
+     - 112.320
+     - set here
+   * - centre column
+     - 92.448
+     - full height
+     - estimator and two channels
+   * - west and east strips
+     - 15.66 each
+     - full height
+     - what the width leaves
+   * - die
+     - 478.440
+     - 239.220
+     - derived below
+
+Both channel widths sit a little under the 12 um limit, because the macro
+placer snaps each partition to the routing tracks and can widen a gap by a
+fraction of a micron.
+
+Die size
+~~~~~~~~
+
+The height follows from the lanes. Each lane takes its own height rounded up to
+whole rows plus one row (417 rows of 0.27 um), the mid channel takes 44 rows,
+and the core sits 1.08 um inside the die on every side::
+
+    height = 2 * 1.08 + (2 * 417 + 44) * 0.27 = 239.22 um
+    width  = 2 * height                      = 478.44 um
+
+The partitions and the centre column then need ``2 * 176.256 + 92.448 +
+2 * 1.08 = 447.12 um`` of the width, which leaves two strips of 15.66 um. A
+strip is never narrower than 6 um. If wider partitions ask for more, the width
+grows and the height follows it to keep 2:1, and the extra height goes to the
+north and south edges.
+
+The first outline of the specification (lane about 152 x 99 um, die about
+424 x 212 um) assumed 54% for the lanes at 0.11 um2 a cell. The synthesized
+lanes need 176.256 x 112.320 um at that utilization, which makes the die 13% wider and
+13% taller than the outline. The die area is 114,452 um2.
+
+Placement of the partitions
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - placed at
+     - ports face
+   * - ``u_lane0``
+     - R0
+     - north-west, south-east corner at the crossing
+     - mid channel, east end
+   * - ``u_lane1``
+     - MY
+     - north-east, south-west corner at the crossing
+     - mid channel, west end
+   * - ``u_lane2``
+     - MX
+     - south-west, north-east corner at the crossing
+     - mid channel, east end
+   * - ``u_lane3``
+     - R180
+     - south-east, north-west corner at the crossing
+     - mid channel, west end
+   * - ``u_estimator``
+     - R0
+     - centre south, top edge on the mid channel
+     - mid channel, north end
+
+Every lane has its pins at the east end of its R0 south edge. The mirrors turn
+that corner towards the crossing in every quadrant, so all four lanes' ports
+end next to it, and one lane abstract serves every placement. Macros are never
+rotated by a quarter turn.
+
+Channels and strips
+-------------------
+
+The mid channel runs from the west strip to the east strip under no partition.
+Its west half carries the sample write bus from the intake port register to the
+control block, and its east half carries the decision and table buses to their
+port registers. Its rows are tapped like any other, and only the repeaters that
+repair adds are placed there. Every synthesized cell of the top is fenced into
+one of the three regions below, so the placer puts nothing else in the channel.
+
+A soft placement blockage is not used for the channel. The global placer
+charges its area to every fence and then refuses the fences as over 100%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - box
+     - holds
+   * - ``west_strip``
+     - die west edge to the west lanes, full height
+     - ``u_intake_west`` (the sample port register) and the gates that only
+       feed it or ``smp_*``
+   * - ``east_strip``
+     - east lanes to the die east edge, full height
+     - ``u_dec_port`` and ``u_tbl_port`` (the decision and table port
+       registers) and the gates that only feed them or ``dec_*``, ``tbl_*``
+   * - ``control_block``
+     - centre column north of the mid channel
+     - every other cell of the top
+
+Registers and clock gates are fenced by their module's name, which they keep
+through synthesis. A gate goes to a strip only if every register or port that
+it feeds is in that strip, so each long wire to the control block starts at a
+flip-flop. Buffers that repair adds inside a fence are put into that fence
+before detailed placement, because the legalizer would otherwise move them out
+of it.
+
+Pin plan
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span
+   * - ``smp_*``
+     - west
+     - 60 um centred on the mid channel
+   * - ``dec_*``, ``tbl_*``
+     - east
+     - 60 um centred on the mid channel
+   * - ``apb_*``, ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``,
+       ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - north
+     - 160 um centred on the centre column
+
+Pins on the west and east edges are on M4 and those on the north edge on M5,
+at least 0.192 um apart.
+Within its span a pin is placed where the placed logic wants it, after a first
+global placement.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps over the top's rows
+     - 0.12
+     - 5.4
+   * - M6
+     - straps over the top's rows
+     - 0.288
+     - 5.4
+   * - M7
+     - straps over the whole die, joined to each partition's M6 supply pins
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - supply mesh, with the top's supply pins on M9
+     - 1.6
+     - 21.6
+
+The partitions' M6 pins are joined to the M7 straps by a macro grid with a via
+pitch of 0.34 by 0.08 um, because the default M6 to M7 via arrays stand too
+close for the DRC deck. The M8 to M9 vias use a pitch of 0.114 um for the same
+reason. Signals route on M1 to M7 at the top and M1 to M6 inside the
+partitions.
+
+Timing before the clock tree
+----------------------------
+
+Placement times the partitions by their timing views at SS with ideal clocks.
+OpenSTA then takes each partition's internal clock insertion off its pins'
+constraints, which is how the top's tree will meet it, so paths across
+partition pins are timed as the balanced tree will time them.
+
+The first placement (run record "First top placement") met the period at SS
+with 148 ps to spare. That figure is an estimate, because it rests on a top
+netlist from a plain Yosys run and on partition views written from placed
+databases without a clock tree. Its worst paths are the forced-low handshake
+outputs, which run from the core reset synchronizer in the control block to
+the east edge. The estimator's broadcast reached the lanes in 355 ps and the
+lanes' records reached the estimator in 279 ps.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on each level's
+placed database. It prints one line per check and ends with PASS or FAIL, and a
+check that cannot run counts as failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - utilization
+     - cells and macros over the core as synthesized (repair buffers left
+       out, each scan flop at its plain twin's area): lane 54% and estimator
+       58%, each within 3 points
+   * - orientation
+     - every macro R0, MX, MY or R180, and the lanes as placed above
+   * - pins
+     - top ports on their planned edges, lane ports in the inner (east) third
+       of its south edge, estimator lane ports on its north edge
+   * - crossing
+     - at the top, every lane pin on the lane's edge at the mid channel and in
+       its inner third, and the estimator's lane ports at its north end
+   * - mid_channel
+     - only buffers, inverters and taps between the lanes
+   * - channels
+     - every gap between two facing partitions that no fence claims is at most
+       12 um
+   * - scan
+     - every flip-flop but a synchronizer stage is a scan flop, and each
+       ``scan_in[i]`` reaches ``scan_out[i]`` through every scan flop once
+   * - layers
+     - the placement script routes to the locked top layer, ports and
+       partition pins stay under it, partition supply pins are on M6, and the
+       supply grid ends on the locked supply layer

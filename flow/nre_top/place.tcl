@@ -1,0 +1,77 @@
+# Top placement: global placement, electrical and setup repair, detailed placement
+
+source flow/common/setup.tcl
+read_db $build_dir/3_scan.odb
+read_kit_libs SS
+read_partition_libs SS
+read_sdc constraints/$design.func.sdc
+
+set block [ord::get_db_block]
+
+# Parasitics and layers
+source $kit_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $dont_use
+
+# Global placement
+# Pins go where the placed logic wants them, inside the sides set at the
+# floorplan, before the final pass. The timing-driven mode is not used,
+# because the buffers that it keeps belong to no fence and land inside one.
+global_placement -skip_io -density $place_density
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
+global_placement -density $place_density
+
+# Electrical repair
+# The functional case analysis would leave scan_en and scan_mode as one
+# unbuffered wire each, so they are free while repair_design builds their
+# trees. Setup repair then works in functional mode only.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Setup repair
+repair_timing -setup
+
+# Repair buffers into fences
+# New buffers belong to no group, and the legalizer would push them out of the
+# fences that they were placed in. Each joins the fence that holds it.
+set fences {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region ne "NULL"} {
+    lappend fences $group [lindex [$region getBoundaries] 0]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach {group box} $fences {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+      break
+    }
+  }
+}
+
+# Detailed placement
+# Repair puts some repeaters of the strip-to-control buses over a lane, where
+# there are no rows. The wide displacement lets the legalizer move them into
+# the mid channel below.
+detailed_placement -max_displacement {600 400}
+optimize_mirroring
+check_placement -verbose
+
+# Reports at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_cell_mix
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout}
+
+write_db $build_dir/4_place.odb

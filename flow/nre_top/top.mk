@@ -1,0 +1,40 @@
+# Top level: floorplan with power grid, scan, placement, and the floorplan check
+
+TOP       = env LEVEL=nre_top $(OPENROAD)
+TOP_DIR   = build/nre_top
+TOP_SET   = flow/common/setup.tcl flow/nre_top/config.tcl
+TOP_VIEWS = build/nre_lane/nre_lane.lef build/nre_lane/nre_lane_SS.lib \
+            build/nre_estimator/nre_estimator.lef build/nre_estimator/nre_estimator_SS.lib
+
+.PHONY: top top-floorplan top-scan top-place top-early check-floorplan
+top: top-place
+
+top-floorplan: top-synth
+	$(STAGE) $(TOP_DIR)/2_floorplan.odb build/synth/nre_top/1_synth.v $(TOP_VIEWS) $(TOP_SET) \
+	  flow/nre_top/floorplan.tcl -- $(TOP) -log $(TOP_DIR)/2_floorplan.log flow/nre_top/floorplan.tcl
+
+top-scan: top-floorplan
+	$(STAGE) $(TOP_DIR)/3_scan.odb $(TOP_DIR)/2_floorplan.odb $(TOP_SET) flow/nre_top/scan.tcl \
+	  -- $(TOP) -log $(TOP_DIR)/3_scan.log flow/nre_top/scan.tcl
+
+top-place: top-scan
+	$(STAGE) $(TOP_DIR)/4_place.odb $(TOP_DIR)/3_scan.odb $(TOP_VIEWS) $(TOP_SET) flow/nre_top/place.tcl \
+	  constraints/nre_top.func.sdc -- $(TOP) -log $(TOP_DIR)/4_place.log flow/nre_top/place.tcl
+
+top-early: top-place
+	$(SIGNOFF) signoff/nre_top.toml --early $(TOP_DIR)/4_place.odb --out build/signoff/nre_top.early
+
+# Floorplan and scan targets of each placed level
+CHECK = $(OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: lane-check est-check top-check
+lane-check: lane-place
+	env LEVEL=nre_lane $(CHECK)
+
+est-check: est-place
+	env LEVEL=nre_estimator $(CHECK)
+
+top-check: top-place
+	env LEVEL=nre_top $(CHECK)
+
+check-floorplan: lane-check est-check top-check

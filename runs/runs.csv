@@ -1,0 +1,16 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,commit,note
+partition_synth,2026-12-22,nre_lane,synth,,,,,,5173.2,40871,5be01e4,first synthesis; lane RTL uncommitted
+partition_synth,2026-12-22,nre_estimator,synth,,,,,,4486.2,38722,5be01e4,first synthesis; estimator RTL uncommitted
+partition_place_first,2026-12-22,nre_lane,place,,,,,,,,c220b8d,stopped at DPL-0033: end caps inside pin-edge blockages
+partition_place_first,2026-12-22,nre_estimator,place,-0.3347,-142.4,0.0319,,,4731,,c220b8d,no setup repair; scan flops dont_use
+partition_place_first,2026-12-22,nre_lane,place,-0.0073,-0.0425,0.0268,,,5001.5,36422,c220b8d,with repair_timing; scan_en net unbuffered
+partition_place_first,2026-12-22,nre_estimator,place,-0.0169,-0.3419,0.0334,,,4044.7,29358,c220b8d,with repair_timing; scan_en net unbuffered
+partition_place_scan_en,2026-12-22,nre_lane,place,-0.0041,-0.0041,0.0260,,,5261.6,38527,0bec0b7,scan_en free for repair_design only; LVT flops; lane RTL uncommitted
+partition_place_scan_en,2026-12-22,nre_estimator,place,0.0075,0.0,0.0382,,,4700.5,31229,0bec0b7,scan_en free for repair_design only; LVT flops; carry-save accumulators
+partition_place_scan_en,2026-12-22,nre_lane,place,-0.0040,-0.0188,0.0270,,,5102.4,37123,dbb514c,same flow on the committed lane RTL; synthesized 37800 cells
+partition_place_scan_en,2026-12-22,nre_estimator,place,0.0401,0.0,0.0387,,,4720.8,31436,dbb514c,same flow on the committed RTL; synthesized 32560 cells
+partition_place_scan_en,2026-12-22,nre_lane,place,-0.0147,-0.1184,0.0267,,,5189.0,37981,d473648,NUM_CLASSES 8; synthesized 38732 cells; early check PARTIAL with 5 passed
+partition_place_scan_en,2026-12-22,nre_estimator,place,0.0088,0.0,0.0350,,,3226.9,21792,d473648,NUM_CLASSES 8; synthesized 22379 cells; early check PARTIAL with 5 passed
+top_place_first,2026-12-22,nre_top,place,-1.0007,-174.3327,-0.0201,,,,,49d5c60,timing-driven global placement; planned-size abstracts without timing views; Yosys top netlist
+top_place_first,2026-12-22,nre_top,place,0.1479,0.0,-0.0079,,,1965.4,10098,49d5c60,estimate; Yosys top netlist; views from the partitions' placed databases with zero clock insertion; floorplan check PASS
+partition_synth,2026-12-22,nre_top,synth,,,,,,,11616,d473648,partitions as black boxes; SLVT 20.7% of cells
