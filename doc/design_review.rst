@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Each row below is a case
 raised against the plan as first written, with the fix that the design now carries
-and the run that covers it. R1 to R12 come from that review, and R13 to
-R16 were found later by reading the plan. A change to the architecture is
+and the run that covers it. R1 to R12 come from that review, R13 to
+R16 were found later by reading the plan, and R17 came from the first
+placement. A change to the architecture is
 reviewed the same way and adds its rows here.
 
 A high severity means a wrong result, a hang or a check that passes a failing
@@ -203,3 +204,16 @@ each decision and table beat against the reference model.
      - ``test=reset_core`` and ``test=reset_both`` (a core reset during
        intake, passes or output, then a sector restarted behind one to five
        stale beats).
+   * - R17
+     - The first placement counted about 38,000 cells in each lane and
+       31,000 in the estimator at 16 classes, so the block comes to about
+       174,000 placed cells at 8 classes against the planned 122,000. The
+       sixteen branch metrics each need a 16 x 12 multiply in every cycle,
+       which the plan's lane estimate of 23,000 cells did not allow for.
+     - medium
+     - ``NUM_CLASSES`` is set to 8, the value within 8 to 16 nearest to the
+       plan. Each level stays under 1.5 times its locked ``cells`` ceiling.
+       The lane and die outlines are derived from the synthesized areas
+       (Floorplan and Partitions pages). No logic was removed to reach the
+       plan's figure.
+     - Partition synthesis and placement records in ``runs/``.

@@ -209,23 +209,22 @@ after the whole table has arrived.
    :header-rows: 1
 
    * - step
-     - planned cycles
+     - cycles
    * - last end marker to the estimator's input register
      - 2
-   * - accumulator drain
-     - 4
-   * - class means, one a cycle, with pipeline
+   * - accumulator drain (records in flight, then carries settled)
+     - 21
+   * - 32 reads of class sums (position and width for each pattern), one a cycle
      - 32
-   * - pattern variances, inverse and log, one a cycle, with pipeline
-     - 40
-   * - broadcast of 16 entries, with pipeline
-     - 20
-   * - sequencer handshakes
-     - 6
-   * - first branch metric, the first sample word prefetched
+   * - multiply, variance, inverse and log pipeline, broadcast register
+     - 13
+   * - ``sts_table_done`` to the lanes' ``ctl_start``, and the first branch metric
      - 8
-   * - total
-     - 112
+   * - total, as ``TURN_CYCLES`` reads on the full-sector workload
+     - 76
+
+The estimator's share, from the last end marker in its input register to
+``sts_table_done``, is 66 cycles. The plan allowed 112 cycles in all.
 
 Partition ports
 ---------------
