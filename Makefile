@@ -65,8 +65,11 @@ lane-place: lane-scan
 	  constraints/nre_lane.func.sdc -- $(LANE) -log $(LANE_DIR)/4_place.log flow/common/place.tcl
 
 lane-views: lane-place
-	$(STAGE) $(LANE_DIR)/nre_lane_SS.lib $(LANE_DIR)/4_place.odb $(LANE_SET) flow/common/views.tcl \
-	  constraints/nre_lane.func.sdc -- $(LANE) -log $(LANE_DIR)/views.log flow/common/views.tcl
+	for corner in SS TT FF; do \
+	  $(STAGE) $(LANE_DIR)/nre_lane_$$corner.lib $(LANE_DIR)/4_place.odb $(LANE_SET) flow/common/views.tcl \
+	    constraints/nre_lane.func.sdc -- env VIEW_CORNER=$$corner $(LANE) -log $(LANE_DIR)/views_$$corner.log \
+	    flow/common/views.tcl || exit 1; \
+	done
 
 lane-early: lane-place
 	$(SIGNOFF) signoff/nre_lane.toml --early $(LANE_DIR)/4_place.odb --out build/signoff/nre_lane.early
@@ -95,8 +98,11 @@ est-place: est-scan
 	  constraints/nre_estimator.func.sdc -- $(EST) -log $(EST_DIR)/4_place.log flow/common/place.tcl
 
 est-views: est-place
-	$(STAGE) $(EST_DIR)/nre_estimator_SS.lib $(EST_DIR)/4_place.odb $(EST_SET) flow/common/views.tcl \
-	  constraints/nre_estimator.func.sdc -- $(EST) -log $(EST_DIR)/views.log flow/common/views.tcl
+	for corner in SS TT FF; do \
+	  $(STAGE) $(EST_DIR)/nre_estimator_$$corner.lib $(EST_DIR)/4_place.odb $(EST_SET) flow/common/views.tcl \
+	    constraints/nre_estimator.func.sdc -- env VIEW_CORNER=$$corner $(EST) -log $(EST_DIR)/views_$$corner.log \
+	    flow/common/views.tcl || exit 1; \
+	done
 
 est-early: est-place
 	$(SIGNOFF) signoff/nre_estimator.toml --early $(EST_DIR)/4_place.odb --out build/signoff/nre_estimator.early
