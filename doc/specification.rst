@@ -149,8 +149,7 @@ error is ``err[m] = y[m] - ideal[pat(m)]`` with
 (window samples 256 to ``Q + 255``) with ``b[k] != b[k-1]`` is a transition
 and gives one record::
 
-    raw    = 8*b[k+1] + 4*b[k] + 2*b[k-2] + b[k-3]
-    class  = raw mod NUM_CLASSES
+    class  = 8*b[k+1] + 4*b[k] + 2*b[k-2] + b[k-3]
     dp     = err[k] + 3*err[k+1] + 3*err[k+2] + err[k+3]
     dw     = err[k] +   err[k+1] -   err[k+2] - err[k+3]
     pos    = (b[k] ? -dp : dp) >>> 1            (12-bit signed)
@@ -158,12 +157,21 @@ and gives one record::
 
 The position regressor is the target's transition response and the width
 regressor its slope. Both estimates lie in -1,020 to 1,020. Records leave a lane
-in increasing ``k``.
+in increasing ``k``, with the raw 4-bit class, so the lane does not depend on
+``NUM_CLASSES``.
 
 Estimator
 ~~~~~~~~~
 
-For each record, ``pos*pos`` and ``width*width`` are added to the class's
+The estimator folds each record's raw class ``r`` to one of the
+``NUM_CLASSES`` classes kept. The neighbour bits are taken relative to the
+transition's polarity ``p = r[2]``, so that with 8 classes a falling
+transition shares its class with the mirrored rising one::
+
+    n      = 4*(r[3] ^ p) + 2*(r[1] ^ p) + (r[0] ^ p)
+    c      = (8*p + n) mod NUM_CLASSES
+
+For each record, ``pos*pos`` and ``width*width`` are added to class ``c``'s
 36-bit sums ``sum_pos`` and ``sum_wid`` and its 16-bit ``count`` is incremented.
 A pass gives at most 40,960 records, so neither overflows.
 

@@ -383,6 +383,15 @@ def viterbi(samples, table, n_end):
     return dec
 
 
+def fold_class(raw):
+    """Class kept for a raw class: neighbour bits relative to the polarity
+    (raw bit 2), with the polarity on top, modulo NUM_CLASSES."""
+    polarity = (raw >> 2) & 1
+    canonical = (8 * polarity + 4 * (((raw >> 3) & 1) ^ polarity)
+                 + 2 * (((raw >> 1) & 1) ^ polarity) + ((raw & 1) ^ polarity))
+    return canonical % NUM_CLASSES
+
+
 def solve_records(samples, dec, table, Q):
     """Jitter records (k, class, pos, width) of the central transitions."""
     ideal = ideals_of(table)
@@ -392,7 +401,7 @@ def solve_records(samples, dec, table, Q):
         if bk == dec[k - 1]:
             continue
         raw = 8 * dec[k + 1] + 4 * bk + 2 * dec[k - 2] + dec[k - 3]
-        cls = raw % NUM_CLASSES
+        cls = raw
         dp = 0
         dw = 0
         for j in range(S):
@@ -468,9 +477,10 @@ def estimate(records, base_var, ideal0):
     sum_wid = [0] * NUM_CLASSES
     count = [0] * NUM_CLASSES
     for rec in _flatten_records(records):
-        cls, pos, width = rec[-3], rec[-2], rec[-1]
-        if not 0 <= cls < NUM_CLASSES:
-            raise ModelError('record class %d' % cls)
+        raw, pos, width = rec[-3], rec[-2], rec[-1]
+        if not 0 <= raw < 16:
+            raise ModelError('record class %d' % raw)
+        cls = fold_class(raw)
         sum_pos[cls] += pos * pos
         sum_wid[cls] += width * width
         count[cls] += 1

@@ -58,10 +58,10 @@ module nre_estimator_square
     .carry (width_carry_now)
   );
 
-  // A class outside the kept range never matches, so its record is dropped
+  // Lanes send the raw class, folded here to the classes kept
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      class_hit[c] <= reset_n && rec_valid && (rec_class == 4'(c));
+      class_hit[c] <= reset_n && rec_valid && (fold_class(rec_class) == 4'(c));
     end
   end
 

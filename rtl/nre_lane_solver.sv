@@ -136,7 +136,7 @@ module nre_lane_solver
   always_ff @(posedge clk) begin
     if (error_valid) begin
       sum_polarity <= history[3];
-      sum_class <= fold_class({history[2], history[3], history[5], history[6]});
+      sum_class <= {history[2], history[3], history[5], history[6]};
       sum_position <= position_sum;
       sum_width <= width_sum;
     end

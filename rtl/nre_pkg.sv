@@ -209,9 +209,13 @@ package nre_pkg;
     endcase
   endfunction
 
-  // Fold a raw 4-bit class to the classes kept
+  // Fold a raw 4-bit class to the classes kept. The neighbour bits are taken
+  // relative to the transition's polarity (raw bit 2), so with 8 classes a
+  // falling transition shares its class with the mirrored rising one.
   function automatic logic [3:0] fold_class(input logic [3:0] raw);
-    fold_class = 4'(int'(raw) % NUM_CLASSES);
+    logic [3:0] canonical;
+    canonical = {raw[2], raw[3] ^ raw[2], raw[1] ^ raw[2], raw[0] ^ raw[2]};
+    fold_class = 4'(int'(canonical) % NUM_CLASSES);
   endfunction
 
   // Class whose jitter feeds a pattern's variance

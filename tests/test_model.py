@@ -187,7 +187,7 @@ def test_records_are_in_range_and_ordered():
             assert ks == sorted(ks) and len(set(ks)) == len(ks)
             for k, cls, pos, width in r['records']:
                 assert r['decisions'][k] != r['decisions'][k - 1]
-                assert 0 <= cls < M.NUM_CLASSES
+                assert 0 <= cls < 16 and 0 <= M.fold_class(cls) < M.NUM_CLASSES
                 assert -1020 <= pos <= 1020 and -1020 <= width <= 1020
 
 
