@@ -207,7 +207,7 @@ each decision and table beat against the reference model.
    * - R17
      - The first placement counted about 38,000 cells in each lane and
        31,000 in the estimator at 16 classes, so the block comes to about
-       174,000 placed cells at 8 classes against the planned 122,000. The
+       186,000 placed cells at 8 classes against the planned 122,000. The
        sixteen branch metrics each need a 16 x 12 multiply in every cycle,
        which the plan's lane estimate of 23,000 cells did not allow for.
      - medium

@@ -14,3 +14,8 @@ partition_place_scan_en,2026-12-22,nre_estimator,place,0.0088,0.0,0.0350,,,3226.
 top_place_first,2026-12-22,nre_top,place,-1.0007,-174.3327,-0.0201,,,,,49d5c60,timing-driven global placement; planned-size abstracts without timing views; Yosys top netlist
 top_place_first,2026-12-22,nre_top,place,0.1479,0.0,-0.0079,,,1965.4,10098,49d5c60,estimate; Yosys top netlist; views from the partitions' placed databases with zero clock insertion; floorplan check PASS
 partition_synth,2026-12-22,nre_top,synth,,,,,,,11616,d473648,partitions as black boxes; SLVT 20.7% of cells
+top_place_views,2026-12-22,nre_top,place,-3.0560,-1103.7,-0.0033,,,2113.2,12284,ca2fe9f,flow netlist; views carried the unplaced clock tree path (3.5 ns)
+top_place_views,2026-12-22,nre_top,place,0.0239,0.0,-0.0051,,,2086.6,12209,ca2fe9f,views with clock tree path 0 and one corner a session; early check: 4 unconstrained rec_class[3] pins
+top_place_views,2026-12-22,nre_lane,place,-0.0051,-0.0087,0.0257,,,5194.9,37941,0e45403,raw class from the lanes; floorplan check PASS
+top_place_views,2026-12-22,nre_estimator,place,0.0209,0.0,0.0356,,,3269.3,22167,0e45403,class folded in the estimator; floorplan check PASS
+top_place_views,2026-12-22,nre_top,place,0.0246,0.0,-0.0033,,,2086.9,12212,0e45403,estimate on ideal-clock views; early check PARTIAL without failure; floorplan check PASS
