@@ -22,7 +22,8 @@ The design is **not signed off**. The RTL, the testbench, the constraints and
 the flow through placement exist at every level at full size. Clock trees,
 routing, GDS and the full sign-off run are the next work, so no row below that
 needs extracted parasitics or a routed layout has a figure yet. Figures come
-from commit `COMMIT` unless a row names another run.
+from commit `0e45403` (RTL, flow and cases as placed) unless a row names another
+run. The bench and mutant figures were taken on that RTL by `make ci`.
 
 | target | limit | measured | run |
 |---|---|---|---|
