@@ -63,6 +63,9 @@ placed partitions with ideal clocks, so they are estimates.
   still passes.
 - The top's placement figures rest on partition timing views written from
   placed partitions without a clock tree, so they are estimates.
+- Six mutants survive a passing mutant check (`runs/mutants_first.rst`).
+- `make ci` takes about 35 minutes on this machine against an aim of 20: the
+  mutants take about 10 and the two partition placements most of the rest.
 
 ## Layout of the repository
 
