@@ -44,6 +44,7 @@ Survivors of that draw, as the tool printed them, not yet answered:
    * - control
      - ``nre_lane_acs.sv:89``, a carry-propagate term of the compare's prefix tree stuck at 0
 
-The estimator's drain count (survivor of the first draw) can change only the
-reads of pattern 0, whose sensitivities are both 0, so it has no effect on any
-output. The others are the next work for the bench.
+The first draw's survivor in the estimator's drain count did not come up in the
+second draw and was not analysed further. A longer drain only lengthens the
+turnaround, which the specification bounds (256 cycles) but does not fix, so the
+bench cannot catch it. The survivors above are the next work for the bench.
