@@ -1,0 +1,42 @@
+// Hand-written models for the scan shift simulation: the clock gate and tap cell that have no Liberty function, and the SRAMs as black boxes
+module ICGx2_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latch <= ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module TAPCELL_ASAP7_75t_L ();
+endmodule
+
+// The SRAM outputs float, because no chain passes through an SRAM
+module fakeram_256x128 (
+  output [127:0] rd_out,
+  input  [7:0]   addr_in,
+  input          we_in,
+  input  [127:0] wd_in,
+  input          clk,
+  input          ce_in
+);
+endmodule
+
+module fakeram_256x64 (
+  output [63:0] rd_out,
+  input  [7:0]  addr_in,
+  input         we_in,
+  input  [63:0] wd_in,
+  input         clk,
+  input         ce_in
+);
+endmodule
