@@ -47,7 +47,7 @@ LANE     = env LEVEL=nre_lane $(OPENROAD)
 LANE_DIR = build/nre_lane
 LANE_SET = flow/common/setup.tcl flow/nre_lane/config.tcl
 
-.PHONY: lane-floorplan lane-pdn lane-scan lane-place lane-views lane-early
+.PHONY: lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-views lane-early
 lane-floorplan: lane-synth
 	$(STAGE) $(LANE_DIR)/2_floorplan.odb build/synth/nre_lane/1_synth.v $(LANE_SET) flow/nre_lane/floorplan.tcl \
 	  constraints/nre_lane.func.sdc -- $(LANE) -log $(LANE_DIR)/2_floorplan.log flow/nre_lane/floorplan.tcl
@@ -63,6 +63,10 @@ lane-scan: lane-pdn
 lane-place: lane-scan
 	$(STAGE) $(LANE_DIR)/4_place.odb $(LANE_DIR)/3_scan.odb $(LANE_SET) flow/common/place.tcl \
 	  constraints/nre_lane.func.sdc -- $(LANE) -log $(LANE_DIR)/4_place.log flow/common/place.tcl
+
+lane-cts: lane-place
+	$(STAGE) $(LANE_DIR)/5_cts.odb $(LANE_DIR)/4_place.odb $(LANE_SET) flow/common/cts.tcl \
+	  constraints/nre_lane.func.sdc -- $(LANE) -log $(LANE_DIR)/5_cts.log flow/common/cts.tcl
 
 lane-views: lane-place
 	for corner in SS TT FF; do \
@@ -80,7 +84,7 @@ EST     = env LEVEL=nre_estimator $(OPENROAD)
 EST_DIR = build/nre_estimator
 EST_SET = flow/common/setup.tcl flow/nre_estimator/config.tcl
 
-.PHONY: est-floorplan est-pdn est-scan est-place est-views est-early
+.PHONY: est-floorplan est-pdn est-scan est-place est-cts est-views est-early
 est-floorplan: est-synth
 	$(STAGE) $(EST_DIR)/2_floorplan.odb build/synth/nre_estimator/1_synth.v $(EST_SET) flow/nre_estimator/floorplan.tcl \
 	  constraints/nre_estimator.func.sdc -- $(EST) -log $(EST_DIR)/2_floorplan.log flow/nre_estimator/floorplan.tcl
@@ -96,6 +100,10 @@ est-scan: est-pdn
 est-place: est-scan
 	$(STAGE) $(EST_DIR)/4_place.odb $(EST_DIR)/3_scan.odb $(EST_SET) flow/common/place.tcl \
 	  constraints/nre_estimator.func.sdc -- $(EST) -log $(EST_DIR)/4_place.log flow/common/place.tcl
+
+est-cts: est-place
+	$(STAGE) $(EST_DIR)/5_cts.odb $(EST_DIR)/4_place.odb $(EST_SET) flow/common/cts.tcl \
+	  constraints/nre_estimator.func.sdc -- $(EST) -log $(EST_DIR)/5_cts.log flow/common/cts.tcl
 
 est-views: est-place
 	for corner in SS TT FF; do \
@@ -129,3 +137,9 @@ est-early-synth: est-synth
 
 top-early-synth: top-synth
 	$(SIGNOFF) signoff/nre_top.toml --early build/synth/nre_top/1_synth.v --out build/signoff/nre_top.early_synth
+
+# Scan shift through every chain of the placed partitions
+.PHONY: check-scan
+check-scan: est-place lane-place
+	bash tests/scan/run.sh nre_estimator
+	bash tests/scan/run.sh nre_lane

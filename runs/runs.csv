@@ -19,3 +19,6 @@ top_place_views,2026-12-22,nre_top,place,0.0239,0.0,-0.0051,,,2086.6,12209,ca2fe
 top_place_views,2026-12-22,nre_lane,place,-0.0051,-0.0087,0.0257,,,5194.9,37941,0e45403,raw class from the lanes; floorplan check PASS
 top_place_views,2026-12-22,nre_estimator,place,0.0209,0.0,0.0356,,,3269.3,22167,0e45403,class folded in the estimator; floorplan check PASS
 top_place_views,2026-12-22,nre_top,place,0.0246,0.0,-0.0033,,,2086.9,12212,0e45403,estimate on ideal-clock views; early check PARTIAL without failure; floorplan check PASS
+partition_cts_first,2026-12-22,nre_lane,cts,-0.0006,-0.0006,0.0089,,,5324.2,38903,0e19d64,SS only; SRAM clock pins on the root net arrive at the flops' mean; 82 hold buffers; dummy loads
+partition_cts_first,2026-12-22,nre_lane,cts,0.0003,0.0,0.0091,,,5283.2,38437,0e19d64,SS only; one buffer per SRAM clock pin 78 to 99 ps ahead of the flops; 12 hold buffers; insertion 319.5 ps
+partition_cts_first,2026-12-22,nre_estimator,cts,0.0020,0.0,0.0096,,,3332.5,22538,0e19d64,SS only; 38 hold buffers at input ports; insertion 189.0 ps; flop spread 11.7 ps
