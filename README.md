@@ -19,9 +19,12 @@ lane and estimator partitions, grey the top's own cells and repeaters.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints and
-the flow through placement exist at every level at full size. Clock trees,
-routing, GDS and the full sign-off run are the next work, so no row below that
-needs extracted parasitics or a routed layout has a figure yet. Figures come
+the flow through placement exist at every level at full size. A first clock
+tree stage exists for the partitions (`make lane-cts est-cts`,
+`runs/partition_cts_first.rst`: lane +0.3 ps setup and +9.1 ps hold at SS, with
+the SRAMs clocked about 90 ps ahead of the flops). Routing, GDS and the full
+sign-off run are the next work, so no row below that needs extracted
+parasitics or a routed layout has a figure yet. Figures come
 from commit `0e45403` (RTL, flow and cases as placed) unless a row names another
 run. The bench and mutant figures were taken on that RTL by `make ci`.
 
@@ -55,8 +58,12 @@ placed partitions with ideal clocks, so they are estimates.
 
 - Clock trees, routing, GDS, hand-off views and the full `signoff run` at every
   level. `signoff/pending` is not written yet, since no full run has been made.
-- Flat timing across both levels, idle power, the SLVT share of the whole, the
-  scan shift simulation and partition boundary skew have no script yet.
+- Flat timing across both levels, idle power, the SLVT share of the whole and
+  partition boundary skew have no script yet. The scan shift simulation
+  (`make check-scan`) covers the two placed partitions, all eight chains
+  passing, but not yet the top's own chains.
+- The clock-tree stage repairs hold at SS only; a separate FF session showed
+  one lane scan input at -1.3 ps.
 - The four-state reset check (`tests/xcheck`) passes, but it is blind to a
   missing APB reset: Icarus resolves the APB slave's unknown state through the
   default arm of its case statement, so `tests/xcheck/run.sh +skip_apb_reset`
@@ -96,6 +103,8 @@ Only a SIGNOFF PASS verdict of `signoff run` counts as signed off.
 | `make` | every level from synthesis through placement |
 | `make lane-place`, `make est-place`, `make top-place` | one level up to placement (stages: synth, floorplan, pdn, scan, place) |
 | `make check-floorplan` | the floorplan and scan targets on each placed level |
+| `make check-scan` | shifts a pattern through every scan chain of the placed partitions |
+| `make lane-cts`, `make est-cts` | the partitions' first clock-tree stage |
 | `make cases` | regenerates `tests/cases` from the model |
 
 `build/` holds every result and is not committed. A stage reruns only when the
