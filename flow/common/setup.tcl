@@ -24,9 +24,12 @@ proc read_kit_lefs {} {
 proc read_kit_libs {corner} {
   global kit_dir lib_dir vts macros
   source $kit_dir/liberty_suppressions.tcl
+  # The kit ships a second, later SIMPLE_RVT_FF view (250407); the platform
+  # reads the first of each group, and so do we, to avoid two definitions.
   foreach vt $vts {
-    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*]] {
-      read_liberty $lib
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set libs [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]]
+      read_liberty [lindex $libs 0]
     }
   }
   foreach macro $macros {
