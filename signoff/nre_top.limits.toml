@@ -67,3 +67,9 @@ max = 11000
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 256
+
+# Outline at the starting utilization (lanes 54%, estimator 58%), channels of
+# at most 12 um and a 2:1 die: 478.44 x 239.22 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 114500
