@@ -4,12 +4,14 @@
 # routing on take their own, since two partitions route side by side.
 THREADS ?= 4
 ROUTE_THREADS ?= 7
+# Cores for the sign-off command's own checks; they change no layout
+SIGNOFF_JOBS ?= $(THREADS)
 
 # A stage reruns only when the content of its inputs or its command changed
 STAGE    = sh flow/common/stage.sh
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 ROUTER   = openroad -exit -no_init -threads $(ROUTE_THREADS)
-SIGNOFF  = signoff run -j $(THREADS)
+SIGNOFF  = signoff run -j $(SIGNOFF_JOBS)
 
 .PHONY: all partitions cases ci-flow
 all: partitions top
@@ -188,7 +190,7 @@ SIGNOFF_CHECKS = flat-timing boundary-clocks idle-power cell-mix check-scan
 signoff: lane-gds lane-views est-gds est-views top-gds top-report
 	status=0; \
 	for level in nre_lane nre_estimator nre_top; do \
-	  signoff run -j $(THREADS) signoff/$$level.toml || status=1; \
+	  signoff run -j $(SIGNOFF_JOBS) --record signoff/$$level.toml || status=1; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || status=1; \
