@@ -1,4 +1,4 @@
-# Top clock trees: clk balanced to the partitions' insertion delay, apb_clk on its own
+# Top clock trees: the registers' tree, the partitions' branch and the delay that lines them up; apb_clk on its own
 
 source flow/common/setup.tcl
 source flow/common/routing.tcl
@@ -13,10 +13,23 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# Trees
-# The partitions' clock pins are sinks whose Liberty carries the partition's
-# own insertion delay, which the builder counts, so the top's registers are
-# clocked about as late as the partitions' registers.
+# Partition clock pins off the register tree
+# With the partitions in it, the builder balanced every clock gate's branch
+# against the lanes' own insertion delay (252 ps at SS) by delay buffers of
+# the branch's own: the gates' inputs spread from 397 to 516 ps and the free
+# registers sat behind 19 buffers. The registers' tree is built alone, the
+# partitions get a branch of their own, and one delay shared by every top
+# register then lines the two up.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend partition_pins $pin
+    $pin disconnect
+  }
+}
+
+# Register trees
 estimate_parasitics -placement
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
@@ -24,6 +37,158 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -apply_ndr none \
   -dont_use_dummy_load
+
+# Partition branch
+# A trunk from a buffer beside the clk port to a tap in the mid channel at
+# the crossing, which drives the four lanes' pins, 41 um each way, and the
+# estimator's through the delay that its shallower tree needs.
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set register_root [lindex [lmap iterm [$port_net getITerms] {$iterm getInst}] 0]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+proc clock_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set port_box [$clock_port getBBox]
+set lane0_box [[$block findInst u_lane0] getBBox]
+set lane1_box [[$block findInst u_lane1] getBBox]
+set lane2_box [[$block findInst u_lane2] getBBox]
+set tap_x [expr {([$lane0_box xMax] + [$lane1_box xMin]) / 2}]
+set tap_y [expr {([$lane2_box yMax] + [$lane0_box yMin]) / 2}]
+set trunk_net [clock_net clk_partition_trunk]
+set partition_net [clock_net clk_partitions]
+set partition_root [clock_buffer clk_partition_root $buffer_master \
+  [$port_box xMin] [expr {[$port_box yMin] - 4 * $dbu}] $port_net $trunk_net]
+clock_buffer clk_partition_tap $buffer_master $tap_x $tap_y $trunk_net $partition_net
+foreach pin $partition_pins {
+  if {[[$pin getInst] getName] ne "u_estimator"} {
+    $pin connect $partition_net
+  }
+}
+
+# Alignment of the two levels
+# A partition's latest register is clocked at its pin's arrival plus the
+# max_clock_tree_path of its SS view. Buffers are added ahead of whichever
+# tree is early until the lanes' latest registers meet the top's mean.
+proc partition_latency {name} {
+  global view_dir
+  set handle [open $view_dir/$name/${name}_SS.lib r]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $text -> value]} {
+    error "no max_clock_tree_path in $view_dir/$name/${name}_SS.lib"
+  }
+  return $value
+}
+proc pin_arrival {name} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+  return [sta::time_sta_ui [lindex [dict values [dict get $times clk]] 0]]
+}
+proc partition_arrival {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  return [expr {[pin_arrival $name/clk] + [partition_latency [$master getName]]}]
+}
+
+proc level_offset {} {
+  set lanes {}
+  foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
+    lappend lanes [partition_arrival $name]
+  }
+  set lane_mean [expr {[tcl::mathop::+ {*}$lanes] / [llength $lanes]}]
+  return [expr {$lane_mean - [mean_clock_arrival clk]}]
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Estimator delay
+# Buffers beside the estimator's pin until its latest registers are clocked
+# with the lanes' latest.
+foreach pin $partition_pins {
+  if {[[$pin getInst] getName] eq "u_estimator"} {
+    set estimator_pin $pin
+  }
+}
+set estimator_box [$estimator_pin getBBox]
+set feed $partition_net
+set index 0
+while {1} {
+  set net [clock_net clk_estimator_$index]
+  clock_buffer clk_estimator_delay_$index [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] \
+    [$estimator_box xMin] [expr {[$estimator_box yMax] + 2 * $dbu}] $feed $net
+  if {[$estimator_pin getNet] ne "NULL"} {
+    $estimator_pin disconnect
+  }
+  $estimator_pin connect $net
+  set feed $net
+  estimate_parasitics -placement
+  set lag [expr {[partition_arrival u_lane0] - [partition_arrival u_estimator]}]
+  puts [format "estimator delay buffer %d: estimator %.1f ps before the lanes" $index $lag]
+  incr index
+  if {$lag < 10 || $index >= 8} {
+    break
+  }
+}
+
+set offset [level_offset]
+puts [format "lanes' latest registers %.1f ps after the top's mean" $offset]
+set delay_master BUFx8_ASAP7_75t_L
+set location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMin] / double($dbu) - 6}]]
+
+# Delay ahead of the early side
+# Each buffer goes between the port's net and the early side's loads on it,
+# so the first one takes every load of that side and the later ones chain
+# ahead of it. A buffer is added while it brings the sides closer.
+proc early_loads {offset} {
+  global port_net partition_root
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set is_partition [expr {[$iterm getInst] eq $partition_root}]
+    if {$is_partition == ($offset < 0)} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+set step 0.0
+for {set index 0} {$index < 16} {incr index} {
+  if {$index > 0 && abs($offset) < $step / 2} {
+    break
+  }
+  if {$index > 0 && $offset * $first_sign < 0} {
+    break
+  }
+  if {$index == 0} {
+    set first_sign [expr {$offset > 0 ? 1 : -1}]
+  }
+  insert_buffer -buffer_cell $delay_master -net [$port_net getName] \
+    -load_pins [early_loads $offset] -location $location \
+    -buffer_name clk_level_delay_$index -net_name clk_level_delay_net_$index
+  estimate_parasitics -placement
+  set previous $offset
+  set offset [level_offset]
+  set step [expr {abs($previous - $offset)}]
+  puts [format "level delay buffer %d: offset %.1f ps (step %.1f ps)" $index $offset $step]
+}
 assign_to_fences
 
 # Constraints again, so the port budgets follow the tree
