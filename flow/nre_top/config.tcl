@@ -138,17 +138,19 @@ proc assign_to_fences {} {
   puts "cells moved onto rows $moved"
 }
 
-# The mid channel's crossing at the control block overflows in global routing
-# (about 3,400 of 690,000 track crossings, mostly on M6). Global routing is
-# let finish with that after 10 rounds, since later rounds took minutes each
-# and gained nothing, so that detailed routing can resolve it or report what
-# remains.
+# Global-route capacity held back
+# The crossings of the mid channel with the centre column carry 474 and 516
+# wires across 680 free horizontal tracks (M2, M4 and M6, power straps left
+# out). The quarter that the global router holds back on every layer leaves
+# 509, and it overflowed there by about 2,900 crossings. Above M3 the channel
+# has no cell pins to reach, so the top holds back a tenth there, which
+# leaves 571. Global routing must then converge, with no overflow left.
 if {[llength [info commands global_route]] && ![llength [info commands global_route_strict]]} {
   rename global_route global_route_strict
   proc global_route {args} {
-    if {"-start_incremental" in $args} {
-      return [global_route_strict {*}$args]
+    if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+      set_global_routing_layer_adjustment M4-M7 0.10
     }
-    return [global_route_strict -allow_congestion -congestion_iterations 10 {*}$args]
+    return [global_route_strict {*}$args]
   }
 }
