@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Four-state reset check of nre_top: no control output is unknown after reset
+// Four-state reset check of nre_top: no control output or cleared register is unknown after reset
 module xcheck_tb;
 
   logic clk = 1'b0;
@@ -161,6 +161,20 @@ module xcheck_tb;
     end
   end
 
+`ifdef REGISTER_CHECK
+  // Flip-flops that reset must clear, listed from the RTL by registers.py
+  int register_errors = 0;
+
+  task automatic check_register(input string moment, input string domain, input string name, input logic parity);
+    if (parity === 1'bx) begin
+      register_errors = register_errors + 1;
+      $display("register %s %s unknown %s", domain, name, moment);
+    end
+  endtask
+
+  `include "xcheck_registers.svh"
+`endif
+
   // One register read over APB
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error, output bit done);
     int waits;
@@ -241,6 +255,12 @@ module xcheck_tb;
       sample_apb_reset();
     end
     #(RESET_LENGTH_NS - 0.001);
+`ifdef REGISTER_CHECK
+    check_registers("at the end of reset");
+    result("registers_known_at_reset_end", register_errors == 0,
+           $sformatf("%0d of %0d registers unknown after %0.1f ns", register_errors, CHECKED_REGISTERS, RESET_LENGTH_NS));
+    register_errors = 0;
+`endif
     in_core_reset = 1'b0;
     in_apb_reset = 1'b0;
     rst_n = 1'b1;
@@ -266,6 +286,11 @@ module xcheck_tb;
     checking = 1'b0;
     result("outputs_known_after_reset", known_errors == 0,
            $sformatf("%0d clk cycles from %0.3f ns, %0d unknown samples", known_samples, release_time, known_errors));
+`ifdef REGISTER_CHECK
+    check_registers("at the end of the run");
+    result("registers_known_at_run_end", register_errors == 0,
+           $sformatf("%0d of %0d registers unknown at %0.3f ns", register_errors, CHECKED_REGISTERS, $realtime));
+`endif
 
     $display("bench done: failures %0d", failures);
     $finish;
