@@ -69,9 +69,11 @@ each decision and table beat against the reference model.
        decision output register their buses in their edge strips and again in
        the control block, and the mid channel holds rows for repeaters only
        (Specification, section Top, and the floorplan).
-     - The first routed top's global route overflowed by 2,768 crossings
-       in the mid channel, which the detailed router cleared. Sign-off found
-       15 pins over the slew limit at SS, not yet traced to their nets.
+     - The second routed top's global route overflowed by 2,930 crossings
+       in the mid channel, which the detailed router cleared. Its sign-off
+       found no pin over the slew limit at SS (worst 270.8 ps), once the
+       top's global-route repair took a 30% slew margin for the
+       ``smp_wr_data`` bus (run record "Second routed top").
    * - R5
      - A class with no record kept its value from the sector before, so the
        same sector gave different tables after a reset or after another
@@ -137,7 +139,9 @@ each decision and table beat against the reference model.
      - The SRAM clock pins are taken from an earlier point of the lane's clock
        tree than the flip-flops that drive them, since setup into the SRAMs
        has ample slack. The three sample banks share one write data bus.
-     - Hold buffer count of the routed lane, in its run record. Not built yet.
+     - Hold buffer count of the routed lane. The lane needed 12 hold buffers
+       in its tree stage and 63 after global route (run record "First routed
+       partitions", repeated by the clean rebuild at commit ``fa2b5bf``).
    * - R11
      - The outline used the Liberty area of the SRAMs (5,504 um2 a lane)
        rather than the LEF area (5,618 um2), which put a 150 x 99 um lane at
@@ -145,8 +149,10 @@ each decision and table beat against the reference model.
      - low
      - The outline is derived from the LEF sizes, 16.72 x 84 um and
        16.72 x 42 um.
-     - The floorplan check in CI, which computes utilization from the placed
-       design. Not built yet.
+     - The floorplan check (``make check-floorplan``, and in CI for the
+       lane) computes utilization from the placed design. It found 52.9% in
+       the lane and 55.2% in the estimator, within 3 points of 54% and 58%
+       (placed databases of the clean rebuild at commit ``fa2b5bf``).
    * - R12
      - The ``cells`` settings of 46,000, 40,000 and 20,000 are twice each
        level's estimate, and the size check allows 1.5 times the setting, so
@@ -154,10 +160,13 @@ each decision and table beat against the reference model.
      - none
      - No change. The setting is twice the estimate on purpose, because
        synthesis options alone move the count by half, and it only has to
-       catch a runaway. The size is held near 122,000 placed cells by
-       ``NUM_CLASSES``, chosen from the placed count (Specification, section
-       Levels), and by the cell counts of each run.
-     - Cell counts in the run table. Not built yet.
+       catch a runaway. ``NUM_CLASSES``, chosen from the placed count
+       (Specification, section Levels), brings the size as near the planned
+       122,000 cells as its range allows, and the run table records the
+       cell counts of each run.
+     - Cell counts in the run table. The routed levels count lane 38,529,
+       estimator 22,606 and top 15,997 cells, each under its setting (second
+       routed top, ``make cell-mix``).
    * - R13
      - After an odd number of accesses the core half's last synchronizer
        stage and its edge-detect flop both hold 1. If the synchronized APB
@@ -217,4 +226,5 @@ each decision and table beat against the reference model.
        The lane and die outlines are derived from the synthesized areas
        (Floorplan and Partitions pages). No logic was removed to reach the
        plan's figure.
-     - Partition synthesis and placement records in ``runs/``.
+     - Partition synthesis and placement records in ``runs/``. As routed,
+       the block counts 192,719 cells (second routed top, ``make cell-mix``).

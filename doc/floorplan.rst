@@ -24,7 +24,12 @@ point, the crossing of the mid channel and the centre column.
 
 The floorplan script (``flow/nre_top/floorplan.tcl``) finds every partition and
 port by query and takes the sizes from the partitions' abstracts, so the
-numbers below follow the abstracts when the partitions change.
+numbers below follow the abstracts when the partitions change. They are those
+of the second routed top (top flow at commit ``b44b807``), and the clean
+rebuild at commit ``fa2b5bf`` repeated its floorplan exactly. The floorplan
+stage prints::
+
+    floorplan: die 478.440 x 239.220 um, strips 24.30 um, lane 177.98 x 112.32 um, estimator 50.11 x 112.32 um
 
 Sizes
 -----
@@ -37,15 +42,15 @@ Sizes
      - height (um)
      - source
    * - lane partition
-     - 176.256
+     - 177.984
      - 112.320
      - lane abstract
    * - estimator partition
-     - 70.848
+     - 50.112
      - 112.320
      - estimator abstract
    * - mid channel
-     - 444.960 (lane to lane)
+     - 427.680 (lane to lane)
      - 11.880 (44 rows)
      - set here
    * - plain channel beside the estimator
@@ -53,11 +58,11 @@ Sizes
      - 112.320
      - set here
    * - centre column
-     - 92.448
+     - 71.712
      - full height
      - estimator and two channels
    * - west and east strips
-     - 15.66 each
+     - 24.30 each
      - full height
      - what the width leaves
    * - die
@@ -67,7 +72,9 @@ Sizes
 
 Both channel widths sit a little under the 12 um limit, because the macro
 placer snaps each partition to the routing tracks and can widen a gap by a
-fraction of a micron.
+fraction of a micron. In the second routed top the channel east of the
+estimator came out at 10.824 um, the west strip at 24.264 um and the east
+strip at 24.312 um.
 
 Die size
 ~~~~~~~~
@@ -79,16 +86,17 @@ and the core sits 1.08 um inside the die on every side::
     height = 2 * 1.08 + (2 * 417 + 44) * 0.27 = 239.22 um
     width  = 2 * height                      = 478.44 um
 
-The partitions and the centre column then need ``2 * 176.256 + 92.448 +
-2 * 1.08 = 447.12 um`` of the width, which leaves two strips of 15.66 um. A
+The partitions and the centre column then need ``2 * 177.984 + 71.712 +
+2 * 1.08 = 429.84 um`` of the width, which leaves two strips of 24.30 um. A
 strip is never narrower than 6 um. If wider partitions ask for more, the width
 grows and the height follows it to keep 2:1, and the extra height goes to the
 north and south edges.
 
 The first outline of the specification (lane about 152 x 99 um, die about
 424 x 212 um) assumed 54% for the lanes at 0.11 um2 a cell. The synthesized
-lanes need 176.256 x 112.320 um at that utilization, which makes the die 13% wider and
-13% taller than the outline. The die area is 114,452 um2.
+lanes need 177.984 x 112.320 um at that utilization, which makes the die 13%
+wider and 13% taller than the outline. The die area is 114,452 um2 (top
+sign-off of the second routed top).
 
 Placement of the partitions
 ---------------------------
@@ -165,8 +173,10 @@ before detailed placement, because the legalizer would otherwise move them out
 of it. Buffers that land off the rows, over a partition or in a fence's halo,
 are first moved to the nearest row or fence. The legalizer's reach is wide
 for the control buses' repeaters, and it once took the clock tree's delay
-chain from beside the control block 85 um down into the mid channel, which
-clocked the top's free registers 65 ps late.
+chain from beside the control block 85 um down into the mid channel. That
+moved the mean clock of the top's free registers from 533 ps to 600 ps at SS,
+41 ps after the gated ones (run record "Second routed top", section Late free
+registers).
 
 Pin plan
 --------
@@ -237,15 +247,16 @@ Until the top has its own tree, it reads copies of the partitions' timing
 views in which the clock tree paths are set to 0, so the registers of both
 levels are clocked ideally and paths across partition pins are timed as a
 balanced tree will time them. From the top's tree on, the real views are
-read. Their clock tree paths carry each partition's insertion delay (about
-250 ps in a lane and 180 ps in the estimator at SS), and the tree builder
+read. Their clock tree paths carry each partition's insertion delay (253 ps in
+a lane and 180 ps in the estimator at SS in the routed partitions, run record
+"First routed partitions"), and the tree builder
 counts them, so it hangs the partitions' clock pins early and delays the
 top's registers to meet the partitions' registers.
 
-In the first routed top the partitions' registers were clocked 13 to 43 ps
-ahead of the top's mean of 574 ps at SS and within 4 ps of it at FF, and paths
-across partition pins met hold by 0.2 ps at FF in the flat check (run record
-"First routed top").
+In the second routed top the partitions' registers were clocked 10 to 38 ps
+ahead of the top's mean of 495 ps at SS and within 5 ps of it at FF
+(``make boundary-clocks``), and paths across partition pins met hold by
+12.9 ps at FF in the flat check (``make flat-timing``).
 
 Routing
 -------
@@ -253,8 +264,8 @@ Routing
 The top's global route overflowed in the mid channel at the crossing, where
 the lanes' buses meet the estimator and the control block (Design review,
 R4). The flow stops its overflow removal after 10 rounds and lets the
-detailed router take the rest, which cleared 2,768 overflowing crossings to
-zero violations in the first routed top.
+detailed router take the rest, which cleared 2,930 overflowing crossings to
+zero violations in the second routed top.
 
 Checks
 ------

@@ -143,8 +143,9 @@ of the sector. After the last beat ``smp_ready`` stays low until the next start.
 A full 40,960-bit sector is 5,184 beats.
 
 When all samples are in, the block runs the detection passes. Each pass takes
-about ``L / 4 + 300`` cycles, and the table for the next pass is ready at most
-256 cycles after a pass ends. After the last pass two output streams start, in
+about ``L / 4 + 310`` cycles (10,550 on a full sector in the bench's
+``test=workload``), and the table for the next pass is ready at most 256
+cycles after a pass ends. After the last pass two output streams start, in
 an order that is free:
 
 * The decisions, ``L / 64`` beats. Beat ``t`` holds sector bits ``64t`` to

@@ -21,8 +21,9 @@ inset 1.08 um on every side, four rows, to leave room for the pins' escape
 wires and the end caps.
 
 The floorplan stage computes the outline afresh from each netlist and prints
-it, so the figures below move with the RTL until it is frozen. They are those
-of the netlists of the last recorded placement.
+it. The figures below are those of the frozen netlists, as printed by the
+floorplan stage of the clean rebuild at commit ``fa2b5bf``, and the abstracts
+of that rebuild have the same sizes.
 
 .. list-table::
    :header-rows: 1
@@ -34,21 +35,29 @@ of the netlists of the last recorded placement.
      - core (um2)
      - outline (um)
    * - lane
-     - 4,794
+     - 4,810
      - 5,618
      - 53.8%
      - 19,369
      - 177.984 x 112.32
    * - estimator
-     - 2,971
+     - 3,012
      - none
-     - 58.3%
-     - 5,092
-     - 48.384 x 112.32
+     - 57.0%
+     - 5,282
+     - 50.112 x 112.32
 
 The SRAM area is taken from the LEF sizes (16.72 x 84 um and 16.72 x 42 um),
-which are larger than the Liberty areas. The rounding of the width moves
-utilization by up to 0.7 points either way.
+which are larger than the Liberty areas. Rounding the width moves utilization
+by up to 0.3 points in the lane and 1 point in the estimator. The estimator's
+width came to 49.3 um at 58% and was rounded up to 50.112 um, so it starts at
+57.0%.
+
+Repair and the clock tree then add cells. As routed, the lane holds
+38,529 cells at 56.3% and the estimator 22,606 cells at 63.2%, counting cells
+and macros over the core without taps, fillers and decaps (the
+``make cell-mix`` script on the routed partitions of the clean rebuild at
+``fa2b5bf``, which repeat those of the second routed top exactly).
 
 Lane floorplan
 --------------
@@ -66,7 +75,10 @@ to the read data. Above M4 the macros are open, so M5 and M6 wires cross them.
 The branch-metric, add-compare-select and solver logic fills the 80 um between
 the last column and the east edge, and the strip under the macros. All 250
 lane pins are on M5 along the south edge, 0.192 um apart (four tracks), in a
-48 um span that ends 4 um from the south-east corner. From east to west they
+48 um span from x = 125.0 um to 172.8 um, which ends 5.2 um from the
+south-east corner (lane abstract of the clean rebuild at ``fa2b5bf``). The
+script's pin region is 2 um longer than the pins need and ends 4 um from the
+corner. From east to west they
 are ``clk``, then the reset, clock gate enable and scan pins, the records and
 status to the estimator and the top, the broadcast, the pass control, the
 decision read and the sample write bus. The south edge faces the mid channel
@@ -81,8 +93,9 @@ Estimator floorplan
 -------------------
 
 The estimator holds no macro. Its 225 pins are on M5 along the north edge,
-0.192 um apart and centred in a 43 um span. With ``NUM_CLASSES`` at 8 the
-estimator is 48.4 um wide, so the span fills most of the edge, and a wider
+0.192 um apart and centred in a 43 um span (x = 3.6 um to 46.6 um in the
+abstract of the clean rebuild at ``fa2b5bf``). With ``NUM_CLASSES`` at 8 the
+estimator is 50.1 um wide, so the span fills most of the edge, and a wider
 interface would need the pitch cut to three tracks or the pins continued
 down the sides. Lanes 0 and 2 meet the estimator
 near its north-west corner and lanes 1 and 3 near its north-east corner, so the

@@ -7,8 +7,9 @@ run detection passes over their quarters of the sector. After each pass the
 estimator turns the lanes' jitter records into a new branch-metric table, which
 the lanes use for the next pass. After the last pass the decisions go to the
 LDPC decoder and the final table goes to the main soft detector. The block is
-built in ASAP7 for a 900 MHz core clock and holds about 122,000 placed cells
-and 20 SRAMs.
+built in ASAP7 for a 900 MHz core clock and holds 20 SRAMs and, in the second
+routed top, 192,719 standard cells, well above the 122,000 first planned
+(Design review, R17).
 
 What is seen at the ports and registers is in :doc:`interface`. This page gives
 the structure, the exact arithmetic and the rules that the reference model
@@ -23,29 +24,37 @@ Levels
    * - level
      - module
      - instances
-     - own cells (estimate)
+     - own cells, first estimate
+     - own cells, routed
      - SRAMs
    * - top
      - ``nre_top``
      - 1
      - 10,000
+     - 15,997
      - none
    * - lane partition
      - ``nre_lane``
      - ``u_lane0`` to ``u_lane3``
      - 23,000 each
+     - 38,529 each
      - 3 of 256x128, 2 of 256x64
    * - estimator partition
      - ``nre_estimator``
      - ``u_estimator``
      - 20,000
+     - 22,606
      - none
+
+The routed counts leave out taps, fillers and decaps (``make cell-mix`` on
+the second routed top's layouts, with the partitions repeated exactly by the
+clean rebuild at commit ``fa2b5bf``).
 
 The lane and the estimator are hardened once and placed as macros. The top
 instantiates them with no parameter override, and one lane abstract serves all
 four placements. ``NUM_CLASSES`` in ``rtl/nre_pkg.sv`` sets the number of jitter
-classes kept by the estimator. It may lie between 8 and 16 and is chosen from
-the placed cell count.
+classes kept by the estimator. It may lie between 8 and 16, is chosen from
+the placed cell count and is 8.
 
 Sector and pass
 ---------------
