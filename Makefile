@@ -184,16 +184,25 @@ check-scan: est-final lane-final top-final
 	bash tests/scan/run.sh nre_top
 
 # Sign-off of every level from a clean checkout, then the project's own checks.
-# Every step runs, and the target fails at the end if any of them failed.
+# The three levels are judged side by side. Every step runs, and the target
+# fails at the end if any of them failed.
+SIGNOFF_LEVELS = nre_lane nre_estimator nre_top
 SIGNOFF_CHECKS = flat-timing boundary-clocks idle-power cell-mix check-scan
 .PHONY: signoff
 signoff: lane-gds lane-views est-gds est-views top-gds top-report
+	mkdir -p build/signoff
 	status=0; \
-	for level in nre_lane nre_estimator nre_top; do \
-	  signoff run -j $(SIGNOFF_JOBS) --record signoff/$$level.toml || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  ( signoff run -j $(SIGNOFF_JOBS) --record signoff/$$level.toml > build/signoff/$$level.log 2>&1; \
+	    echo $$? > build/signoff/$$level.rc ) & \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	bash tests/xcheck/run.sh || status=1; \
+	wait; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  cat build/signoff/$$level.log; \
+	  [ "$$(cat build/signoff/$$level.rc 2>/dev/null)" = 0 ] || status=1; \
+	done; \
 	exit $$status
