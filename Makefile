@@ -184,25 +184,43 @@ check-scan: est-final lane-final top-final
 	bash tests/scan/run.sh nre_top
 
 # Sign-off of every level from a clean checkout, then the project's own checks.
-# The three levels are judged side by side. Every step runs, and the target
-# fails at the end if any of them failed.
-SIGNOFF_LEVELS = nre_lane nre_estimator nre_top
+# Each step leaves its exit status in build/signoff, and make signoff fails at
+# the end if any of them failed or did not run. The partitions are judged
+# while the top is built, and the top after them, because its power analysis
+# loads each partition with the power of the partition's own sign-off run.
 SIGNOFF_CHECKS = flat-timing boundary-clocks idle-power cell-mix check-scan
-.PHONY: signoff
-signoff: lane-gds lane-views est-gds est-views top-gds top-report
+define SIGNOFF_LEVEL
 	mkdir -p build/signoff
+	rm -f build/signoff/$(1).rc
+	signoff run -j $(SIGNOFF_JOBS) --record signoff/$(1).toml > build/signoff/$(1).log 2>&1; \
+	echo $$? > build/signoff/$(1).rc
+endef
+
+.PHONY: signoff signoff-lane signoff-est signoff-top signoff-checks
+signoff-lane: lane-gds lane-views
+	$(call SIGNOFF_LEVEL,nre_lane)
+
+signoff-est: est-gds est-views
+	$(call SIGNOFF_LEVEL,nre_estimator)
+
+signoff-top: top-gds top-report signoff-lane signoff-est
+	$(call SIGNOFF_LEVEL,nre_top)
+
+signoff-checks: lane-gds lane-views est-gds est-views top-gds top-report
+	mkdir -p build/signoff
+	rm -f build/signoff/checks.rc
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  ( signoff run -j $(SIGNOFF_JOBS) --record signoff/$$level.toml > build/signoff/$$level.log 2>&1; \
-	    echo $$? > build/signoff/$$level.rc ) & \
-	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	bash tests/xcheck/run.sh || status=1; \
-	wait; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  cat build/signoff/$$level.log; \
-	  [ "$$(cat build/signoff/$$level.rc 2>/dev/null)" = 0 ] || status=1; \
+	echo $$status > build/signoff/checks.rc
+
+signoff: signoff-top signoff-checks
+	status=0; \
+	for step in nre_lane nre_estimator nre_top; do \
+	  tail -3 build/signoff/$$step.log; \
+	  [ "$$(cat build/signoff/$$step.rc 2>/dev/null)" = 0 ] || status=1; \
 	done; \
+	[ "$$(cat build/signoff/checks.rc 2>/dev/null)" = 0 ] || { echo "project checks: FAIL"; status=1; }; \
 	exit $$status

@@ -6,10 +6,14 @@ decoder and the main soft detector. Firmware programs a sector over APB and
 starts it, the front-end buffer streams the sector's equalized samples in once,
 and the block runs its detection passes alone. It then sends the decisions to
 the LDPC decoder and the final branch-metric table to the soft detector. The
-ports, registers and exact outcomes at the ports are given in :doc:`interface`.
+ports, registers and exact outcomes at the ports are given in :doc:`interface`,
+and the place and timing of every pin in :doc:`pin_plan`.
 
-Clocks and modes
-----------------
+Figures on this page come from the clean rebuild of every level at commit
+``fa2b5bf`` unless a row names another run.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -29,16 +33,49 @@ Clocks and modes
 
 The two clocks are asynchronous, and the block assumes no phase relation
 between them. Every path between them stays inside the block and passes the
-bridge's synchronizers, and each port belongs to one clock. The modes are
-``func`` and ``shift``. The partitions' clocks are gated inside the block, so
-``clk`` can keep running between sectors.
+bridge's synchronizers, and each port belongs to one clock. The partitions'
+clocks are gated inside the block, so ``clk`` can keep running between
+sectors.
+
+Each clock enters on the north edge and reaches the block's port registers
+after the insertion delay below, measured on the routed block. Every port
+budget counts from the mean of these arrivals, so integration must clock the
+neighbours' registers to match it: a neighbour clocked at the block's clock
+port is early by the whole insertion delay, which its hold and the block's
+setup must then absorb.
+
+.. list-table:: Clock at the port registers, from the clock port (ps)
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - SS, min / mean / max
+     - FF, min / mean / max
+   * - samples
+     - ``clk``
+     - XX
+     - XX
+   * - decisions
+     - ``clk``
+     - XX
+     - XX
+   * - table
+     - ``clk``
+     - XX
+     - XX
+   * - APB
+     - ``apb_clk``
+     - XX
+     - XX
+
+These are the figures of :doc:`budgets`, made by ``scripts/port_budgets.tcl``.
 
 Port budgets
 ------------
 
 Each interface is timed against the time that the SoC may use outside the
-block, counted from the clock at the block's port registers. The same budget
-holds for inputs and outputs of an interface.
+block. The same budget holds for inputs and outputs of an interface, and the
+minimum delay is 0 for all of them.
 
 .. list-table::
    :header-rows: 1
@@ -63,88 +100,34 @@ holds for inputs and outputs of an interface.
      - ``apb_p*``
      - ``apb_clk``
      - 4 ns
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 40% of its period
 
 The block's constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input and
 a 5 fF load on each output. Timing is signed off at SS (0.63 V, 100 C) with
 OCV for setup and at FF as well for hold, with 30 ps of setup and 8 ps of hold
-uncertainty.
-
-Streams
--------
-
-All three streams follow one rule. A beat transfers on a rising edge of ``clk``
-at which valid and ready are both high, and a source holds its beat stable
-while valid is high and ready is low.
-
-Front-end buffer
-~~~~~~~~~~~~~~~~
-
-The buffer sends exactly ``(L + 512) / 8`` beats for a sector of ``L`` bits,
-5,184 for a full 40,960-bit sector. The stream holds 256 lead-in samples, the
-sector and 256 lead-out samples, eight signed samples to a beat with the
-earliest in bits 7:0. The first beat of the sector must carry ``smp_first``.
-
-``smp_ready`` rises at a start and stays high until the last beat is taken, so
-the buffer can send one beat every cycle. Gaps in ``smp_valid`` only lengthen
-the intake. Beats that arrive after a start but before the one with
-``smp_first`` are taken and dropped, so a buffer left holding beats of an
-aborted sector is drained by the next start. A beat beyond the last is not
-taken until the next start, and is then dropped in the same way.
-
-LDPC decoder
-~~~~~~~~~~~~
-
-The decoder receives ``L / 64`` beats (640 for a full sector). Bit ``j`` of
-beat ``t`` is sector bit ``64t + j``, and ``dec_first`` is high on beat 0
-only. The decoder can lower ``dec_ready`` at any time, which stalls only the
-decisions. The decisions and the table are sent in no fixed order, so the
-decoder must not wait for the table or assume that it comes later.
-
-Soft detector
-~~~~~~~~~~~~~
-
-The detector receives 16 beats, the entry for pattern ``p`` on beat ``p`` and
-``tbl_first`` on beat 0 only. An entry is ``{ideal[7:0], invvar[11:0],
-logvar[11:0]}``, the format that firmware writes into ``TABLE[p]``. The
-pattern numbering and the scale of each field are given in
-:doc:`specification`, sections Trellis and Table.
-
-Note that the sector stays busy until the last table beat has gone. A detector
-that holds ``tbl_ready`` low therefore blocks the next start, which firmware
-sees as ``ERROR.START_BUSY``.
-
-Firmware
---------
-
-Registers keep their values from one sector to the next, so firmware only
-writes what changes. A sector is run as follows:
-
-1. Write ``SECTOR_LEN`` with ``LEN_UNITS = L / 256`` (4 to 160).
-2. Write ``PASS_CONFIG`` with ``PASSES`` (1 to 15) and ``EARLY_STOP``.
-3. Write ``BASE_VAR`` and the 16 entries ``TABLE[0]`` to ``TABLE[15]``.
-4. Write 1 to ``CONTROL.START``.
-5. Read ``ERROR``. A set bit means that the start was refused and nothing
-   else changed. Write 1 to the bit to clear it.
-6. Poll ``STATUS.BUSY`` until it falls. The block has no interrupt.
-7. Read ``PASSES_RUN`` and ``FLIPS``, and ``PASS_CYCLES`` and ``TURN_CYCLES``
-   if needed.
-
-A start copies the settings and the table, so firmware can write the next
-sector's values while a sector runs. An access takes about six ``apb_clk``
-cycles because it crosses to the core clock, and programming every setting and
-the whole table takes about 1.2 us.
-
-To size a time-out, note that a full sector with three passes and no stall on
-any stream takes about 38,200 ``clk`` cycles (42.5 us). This is made up of
-5,184 cycles of intake, three passes of about 10,540 cycles, two turnarounds
-and the final table within 256 cycles each, and 640 decision beats.
+uncertainty. What the neighbours must provide on each stream, and how far
+away they may sit, is given in :doc:`pin_plan`.
 
 Resets
 ------
 
-``rst_n`` and ``apb_rst_n`` are asynchronous and active low, one for each clock.
-Each must be held low for at least 80 ns with both clocks running. They need no
-order between them, and either may be asserted alone.
+``rst_n`` and ``apb_rst_n`` are asynchronous and active low, one for each
+clock. Each must be held low for at least 80 ns (eight ``apb_clk`` periods)
+with both clocks running, which covers three periods of the slower clock and
+one round trip of the bridge's handshake. They need no order between them,
+and either may be asserted alone. Both enter through the block's own
+synchronizers, so the SoC need not release them in step with a clock.
+
+At power-up we bring the block out of reset as follows:
+
+1. Start ``clk`` and ``apb_clk`` with both resets low.
+2. Hold both resets low for at least 80 ns.
+3. Release them in either order.
+4. Wait four ``apb_clk`` periods after ``rst_n`` rises before the first APB
+   access, or retry an access that ends with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -171,42 +154,157 @@ order between them, and either may be asserted alone.
    * - both
      - as ``rst_n``
 
+Streams
+-------
+
+All three streams follow one rule. A beat transfers on a rising edge of ``clk``
+at which valid and ready are both high, and a source holds its beat stable
+while valid is high and ready is low.
+
+The front-end buffer sends exactly ``(L + 512) / 8`` beats for a sector of
+``L`` bits, 5,184 for a full 40,960-bit sector: 256 lead-in samples, the
+sector and 256 lead-out samples, eight signed samples to a beat with the
+earliest in bits 7:0. The first beat of the sector must carry ``smp_first``.
+``smp_ready`` rises at a start and stays high until the last beat is taken,
+so the buffer can send one beat every cycle. Beats that arrive after a start
+but before the one with ``smp_first`` are taken and dropped, so a buffer left
+holding beats of an aborted sector is drained by the next start.
+
+The decoder receives ``L / 64`` beats (640 for a full sector). Bit ``j`` of
+beat ``t`` is sector bit ``64t + j``, and ``dec_first`` is high on beat 0
+only. The decoder can lower ``dec_ready`` at any time, which stalls only the
+decisions.
+
+The soft detector receives 16 beats, the entry for pattern ``p`` on beat
+``p`` and ``tbl_first`` on beat 0 only. An entry is ``{ideal[7:0],
+invvar[11:0], logvar[11:0]}``, the format that firmware writes into
+``TABLE[p]`` (:doc:`specification`, sections Trellis and Table).
+
+The decisions and the table are sent in no fixed order, so the decoder must
+not wait for the table or assume that it comes later. The sector stays busy
+until the last table beat has gone. A detector that holds ``tbl_ready`` low
+therefore blocks the next start, which firmware sees as
+``ERROR.START_BUSY``.
+
+Firmware
+--------
+
+Registers keep their values from one sector to the next, so firmware only
+writes what changes. A sector is run as follows:
+
+1. Write ``SECTOR_LEN`` with ``LEN_UNITS = L / 256`` (4 to 160).
+2. Write ``PASS_CONFIG`` with ``PASSES`` (1 to 15) and ``EARLY_STOP``.
+3. Write ``BASE_VAR`` and the 16 entries ``TABLE[0]`` to ``TABLE[15]``.
+4. Write 1 to ``CONTROL.START``.
+5. Read ``ERROR``. A set bit means that the start was refused and nothing
+   else changed. Write 1 to the bit to clear it.
+6. Poll ``STATUS.BUSY`` until it falls. The block has no interrupt.
+7. Read ``PASSES_RUN`` and ``FLIPS``, and ``PASS_CYCLES`` and ``TURN_CYCLES``
+   if needed.
+
+A start copies the settings and the table, so firmware can write the next
+sector's values while a sector runs. An access takes about six ``apb_clk``
+cycles because it crosses to the core clock, and programming every setting and
+the whole table takes about 1.2 us. To size a time-out, note that a full
+sector with three passes and no stall on any stream takes about 38,200 ``clk``
+cycles (42.5 us): 5,184 cycles of intake, three passes of about 10,550 cycles,
+two turnarounds and the final table within 256 cycles each, and 640 decision
+beats.
+
 Scan
 ----
 
 In scan shift, ``scan_mode`` and ``scan_en`` are high and both clocks run at
-100 MHz. The nine chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 7 shift on ``clk`` and chain 8 on ``apb_clk``, and synchronizer stages are
-on no chain. In operation both ``scan_mode`` and ``scan_en`` must be tied to 0.
-
-Pin plan
---------
-
-.. note::
-
-   The pin coordinates are set in :doc:`floorplan`, which is the only source
-   for them. This section gives only the edge of each group.
+100 MHz. In operation both must be tied to 0. The nine chains run from
+``scan_in[i]`` to ``scan_out[i]``, and synchronizer stages are on no chain.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - pins
-   * - west
-     - ``smp_*``, next to the front-end buffer
-   * - east
-     - ``dec_*`` and ``tbl_*``
-   * - north
-     - ``apb_*``, ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``, ``scan_*``
+   * - chains
+     - clock
+     - through
+     - flip-flops each
+   * - 0 to 3
+     - ``clk``
+     - chain ``i`` of lanes 0, 1, 2 and 3 in turn
+     - 3,620, 3,624, 3,620, 3,624
+   * - 4 to 7
+     - ``clk``
+     - chain ``i - 4`` of the estimator, then the top's core flip-flops
+     - 1,523, 1,524, 1,523, 1,525
+   * - 8
+     - ``apb_clk``
+     - the top's ``apb_clk`` flip-flops
+     - 79
 
-The block routes signals on M1 to M7 and carries power on M8 and M9, so the
-SoC routes no signal across it and feeds its supply at M9.
+The lengths add the chains that the scan stage of each level stitched in
+this run (``scan_chains.txt`` of each level). Loading the longest chain takes
+3,624 cycles, 36.2 us at 100 MHz. ``make check-scan`` shifts a pattern through
+every chain of the routed top and partitions. Its last recorded pass was on
+the second routed top (flow of commit ``b44b807``), with the same lengths.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, and no power switch. Its supply pins are the top's M9 straps: 22 for each net,
+1.6 um wide every 21.6 um, running the full height of the die (``VSS`` from
+x = 4.28 um, ``VDD`` from x = 6.28 um). The sign-off's static IR-drop check
+feeds each net at all of its M9 pins, so the SoC grid must reach every M9
+strap of both nets. The 3% drop allowed per rail is shared between the
+levels because their drops add: 2.25% for the top, from the M9 pins to the
+partitions' M6 pins, and 0.75% inside each partition. Integration owns the
+drop above M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static IR drop, top / lane / estimator
+     - 1.65% / 0.27% / 0.22% (limits 2.25%, 0.75%, 0.75%)
+     - sign-off of the second routed top and of the first routed partitions
+   * - power on the sustained workload, TT
+     - 182.9 mW
+     - sign-off of the second routed top (bench ``test=workload``)
+   * - standard-cell power, workload / idle, TT
+     - 68.8 mW / 1.63 mW (2.4%)
+     - ``make idle-power`` on the second routed top
+   * - whole block idle, TT
+     - 4.2 mW, of which 2.6 mW in the SRAMs' typical views
+     - ``make idle-power`` on the second routed top
+
+Idle means both clocks running, no sector loaded and the partitions' clock
+gates closed, which is how the block spends almost all of its time. The power
+figures are from the run before this one (``runs/top_route_second.rst``),
+since the sign-off and ``make idle-power`` have not been run on this rebuild.
+SRAM figures rest on the kit's typical-only SRAM model and are estimates.
+
+Routing layers
+--------------
+
+The block routes signals on M1 to M7 and carries its supply on M8 and M9
+over the whole die. Its abstract obstructs M1 to M9 over its full area, so
+the SoC routes no signal across it and meets its pins only at the edges.
+
+Constraints
+-----------
+
+The block is timed in two modes with ``constraints/nre_top.func.sdc`` and
+``constraints/nre_top.shift.sdc``. Both give their port delays relative to
+the mean clock arrival at the block's registers, which the SDC finds on the
+routed clock tree as it is read, with a helper of the sign-off tool.
+``make handoff`` writes the constraints resolved on the routed block into
+``build/handoff/sdc``, one file for each mode and corner, which need neither
+the helper nor the routed database. Integration should read those files, not
+the sources.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, and none of them is kept
-in the repository.
+``make handoff`` writes every view of the routed levels into
+``build/handoff``.
 
 .. list-table::
    :header-rows: 1

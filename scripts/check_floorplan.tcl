@@ -456,5 +456,71 @@ check layers {
   list [expr {![llength $wrong]}] "signals to $flow_layer (locked $top_layer), supply to M$highest (locked $supply_layer), $wires routed nets[expr {[llength $wrong] ? ", [join [lrange [lsort -unique $wrong] 0 4] {, }]" : ""}]"
 }
 
+# ---------------------------------------------------------------------------
+# Pin plan: every row of doc/pin_plan.csv (or PIN_PLAN) names a top port of
+# this database on the same edge and layer, and every port has one row
+if {$design eq "nre_top"} {
+  check pin_plan {
+    set plan_file [expr {[info exists ::env(PIN_PLAN)] ? $::env(PIN_PLAN) : "doc/pin_plan.csv"}]
+    set handle [open $plan_file]
+    set lines [split [read -nonewline $handle] \n]
+    close $handle
+    set header {}
+    set planned {}
+    set wrong {}
+    set number 0
+    foreach line $lines {
+      incr number
+      if {[string match #* $line]} continue
+      set fields [split $line ,]
+      if {![llength $header]} {
+        set header $fields
+        foreach column {port edge layer} {
+          if {$column ni $header} {
+            error "$plan_file has no $column column"
+          }
+        }
+        continue
+      }
+      if {[llength $fields] != [llength $header]} {
+        error "$plan_file line $number has [llength $fields] fields, not [llength $header]"
+      }
+      set row [dict create {*}[concat {*}[lmap column $header field $fields {list $column $field}]]]
+      set name [dict get $row port]
+      if {[dict exists $planned $name]} {
+        error "$plan_file line $number repeats $name"
+      }
+      dict set planned $name $row
+    }
+    if {![dict size $planned]} {
+      error "$plan_file has no rows"
+    }
+    set count 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ne "SIGNAL"} continue
+      set name [plain_name [$bterm getName]]
+      incr count
+      if {![dict exists $planned $name]} {
+        lappend wrong "$name not planned"
+        continue
+      }
+      set row [dict get $planned $name]
+      dict unset planned $name
+      set layers [lsort -unique [lmap bpin [$bterm getBPins] {
+        lmap box [$bpin getBoxes] {[$box getTechLayer] getName}
+      }]]
+      set layers [lsort -unique [concat {*}$layers]]
+      if {[side $bterm] ne [dict get $row edge] || $layers ne [dict get $row layer]} {
+        lappend wrong "$name on [side $bterm] $layers, planned [dict get $row edge] [dict get $row layer]"
+      }
+    }
+    foreach name [dict keys $planned] {
+      lappend wrong "$name planned but not a port"
+    }
+    list [expr {![llength $wrong]}] "$count ports against $plan_file[expr {[llength $wrong] ? ", [llength $wrong] differ: [join [lrange $wrong 0 4] {, }]" : ", every edge and layer as planned"}]"
+  }
+}
+# ---------------------------------------------------------------------------
+
 puts "check_floorplan $design [expr {$failures ? "FAIL ($failures)" : "PASS"}] on $db_file"
 exit [expr {$failures ? 1 : 0}]
