@@ -154,6 +154,9 @@ include flow/nre_top/top.mk
 include scripts/checks.mk
 include scripts/power.mk
 
+# Hand-off views for chip integration, from the signed-off databases
+include scripts/handoff.mk
+
 # Continuous integration, the README's test command. The bench, mutants and the
 # lock run on the top's configuration; the lane is placed and checked, and the
 # estimator is held to its constraints on its netlist. The top's netlist
