@@ -247,25 +247,111 @@ Until the top has its own tree, it reads copies of the partitions' timing
 views in which the clock tree paths are set to 0, so the registers of both
 levels are clocked ideally and paths across partition pins are timed as a
 balanced tree will time them. From the top's tree on, the real views are
-read. Their clock tree paths carry each partition's insertion delay (253 ps in
-a lane and 180 ps in the estimator at SS in the routed partitions, run record
-"First routed partitions"), and the tree builder
-counts them, so it hangs the partitions' clock pins early and delays the
-top's registers to meet the partitions' registers.
+read. Their clock tree paths carry each partition's insertion delay (the
+latest register 252 ps after the clk pin in a lane and 172 ps in the
+estimator at SS, routed partitions).
 
-In the second routed top the partitions' registers were clocked 10 to 38 ps
-ahead of the top's mean of 495 ps at SS and within 5 ps of it at FF
-(``make boundary-clocks``), and paths across partition pins met hold by
-12.9 ps at FF in the flat check (``make flat-timing``).
+Clock tree
+----------
+
+The top's clock tree is planned in three parts by ``flow/nre_top/cts.tcl``.
+
+- The registers' tree. The partitions' clk pins are taken off the clk net
+  and the tree builder balances the top's 35 clock gates and its 121 free
+  registers as one tree.
+- The partition branch. A buffer beside the clk port drives a trunk to a tap
+  in the mid channel at the crossing, and the tap drives the four lanes'
+  clk pins, 41 um each way. The estimator's pin hangs behind buffers next to
+  it, added one at a time until its latest registers meet the lanes' latest.
+- The level delay. Buffers are added ahead of whichever side is earlier
+  (the registers' tree so far), each taking every load of that side, until
+  the lanes' latest registers meet the mean of the top's registers. The delay
+  is common to every top register, so it adds no skew between them.
+
+When the partitions were sinks of the same tree, the builder balanced every
+clock gate's branch on its own against the lanes' insertion delay with delay
+buffers of the branch's own. The gates' inputs then spread from 397 to
+516 ps and the free registers sat behind 19 buffers. The planned tree brings
+the spread of the branches' means at SS from 106.7 ps to 27.6 ps and the
+top's mean arrival from 548 ps to 460 ps after the tree stage, where hold
+repair then needs 320 buffers in place of 895 (``scripts/clock_tree_report.tcl``
+on the tree stage's database, run record "Top clock tree and mid channel").
 
 Routing
 -------
 
-The top's global route overflowed in the mid channel at the crossing, where
-the lanes' buses meet the estimator and the control block (Design review,
-R4). The flow stops its overflow removal after 10 rounds and lets the
-detailed router take the rest, which cleared 2,930 overflowing crossings to
-zero violations in the second routed top.
+Everything that crosses between the west half and the centre column passes
+the cut at the lanes' inner edge (x = 203.3 um) inside the mid channel,
+since the lanes take M1 to M6 over their whole area and the top's only
+layer above them, M7, runs north to south. The same holds at the east cut
+(x = 275.1 um). ``scripts/channel_budget.tcl`` counts the nets whose pins lie
+on both sides of each cut and the horizontal tracks across the channel's
+11.88 um that the power grid leaves free.
+
+.. list-table:: Tracks across the mid channel at each cut
+   :header-rows: 1
+
+   * - layer
+     - tracks
+     - under power straps
+     - free
+     - for global routing
+   * - M2
+     - 307
+     - 37 (rails)
+     - 270
+     - 202 (a quarter held back)
+   * - M4
+     - 248
+     - 0
+     - 248
+     - 223 (a tenth held back)
+   * - M6
+     - 186
+     - 24 (straps)
+     - 162
+     - 145 (a tenth held back)
+   * - all
+     - 741
+     - 61
+     - 680
+     - 570
+
+.. list-table:: Wires across each cut, after the tree stage
+   :header-rows: 1
+
+   * - group
+     - west cut
+     - east cut
+   * - lane to control block and strips
+     - 186
+     - 186
+   * - lane to estimator
+     - 60
+     - 60
+   * - broadcast to the lanes
+     - 132
+     - 132
+   * - strip to control block, clocks and repeated segments
+     - 97
+     - 135
+   * - all
+     - 475
+     - 513
+
+Each lane brings 250 pins to the crossing on M5, 0.192 um apart in a 48 um
+span that ends 5.2 um before the cut, and the estimator's 225 pins span
+43 um of its north edge between the cuts. So nearly every lane wire must
+cross a cut, and no spreading of the pins would change the count.
+
+With a quarter of every layer held back, the router's capacity at a cut was
+509 tracks against 513 wires at the east cut, and global routing ended
+with 2,930 overflowing crossings, nearly all on M6 at x = 260 to 300 um.
+More rounds of overflow removal alone did converge, but only by detouring
+the nets, with 35% more wire than the routed top needs. Above M3 the
+channel holds no cell pins to reach, so the top's global route holds back a
+tenth of M4 to M7 and a quarter of M2 and M3, which leaves 570 tracks, and
+it must end with no overflow. It converged with zero overflow in 13 rounds.
 
 Checks
 ------

@@ -1,0 +1,153 @@
+Top clock tree and mid channel
+==============================
+
+Two weaknesses of the second routed top were taken at their causes: the
+spread of the top's clock-gate branches, which cost about 2,900 hold
+buffers, and the global route's overflow in the mid channel. The figures
+below come from three runs.
+
+- Before: the clean rebuild at commit ``fa2b5bf`` (top flow as at
+  ``b44b807``), read at its tree stage, and the second routed top (run record
+  "Second routed top") for the routed figures.
+- After, development run: the top's stages from the tree on, rerun in the
+  working build on the rebuild's placement with the flow of commit
+  ``8bd61e9``, to global route, detailed route and the ECO.
+- After, clean run: ``make signoff`` from an empty build folder at commit
+  ``d1b9dc8``, whose figures are in the README.
+
+The tree was read by ``scripts/clock_tree_report.tcl`` (arrival by branch,
+buffers, and hold misses by the branch pair of their launching and
+capturing registers) and the channel by ``scripts/channel_budget.tcl``.
+
+Clock tree
+----------
+
+The tree stage's log gave the cause away::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 35 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 121 sinks.
+    [INFO CTS-0033] Balancing latency for clock clk
+    [INFO CTS-0036]  inserted 68 delay buffers
+
+The partitions' clk pins were sinks of the top's tree, and their views carry
+the lanes' own insertion delay (252 ps to the latest register at SS). The
+builder balanced each clock gate's branch and the free registers against it
+separately, each with delay buffers of its own. Gates standing side by side
+got different chains::
+
+    branch                                gate_in  bufs  regs  mean_ps
+    free                                        -   107   121    540.9   (19 buffers deep)
+    u_dec_output.g_entry[0].u_entry_gate      516     9    66    596.7
+    u_dec_output.g_entry[1].u_entry_gate      458     9    66    538.6
+    u_dec_port.u_clock_gate                   397    17   135    490.2
+    registers 3228: branch means 490.2 to 596.8 ps (spread 106.7 ps over 36 branches)
+
+At FF, 1,195 endpoints were under the 10 ps hold margin after the tree
+stage's own repair at SS, led by pairs such as ``u_dec_output.u_clock_gate``
+to ``g_entry[2]`` (69) and ``g_entry[0]`` (63), exactly the branches that the
+private chains had pulled apart.
+
+The tree is now planned in three parts (``flow/nre_top/cts.tcl``, and the
+Clock tree section of the floorplan page). The partitions' pins come off the
+clk net before the builder runs, so it balances only the top's registers
+and gates. The partitions get a branch of their own, a trunk from a buffer
+beside the clk port to a tap at the crossing, with the estimator's pin
+behind buffers until its latest registers meet the lanes'. One delay,
+common to every top register, then lines the two levels up::
+
+    estimator delay buffer 3: estimator 3.9 ps before the lanes
+    lanes' latest registers 142.3 ps after the top's mean
+    level delay buffer 0: offset 95.3 ps (step 46.9 ps)
+    level delay buffer 4: offset 4.7 ps (step 22.7 ps)
+
+Mid channel
+-----------
+
+Every wire between the west half and the centre column crosses the mid
+channel at the lanes' inner edge, and the same holds in the east. The budget
+at the tree stage of the clean rebuild::
+
+    cut    layer   tracks    power     free  derated (a quarter)
+    east   M2         307       37      270      202
+    east   M4         248        0      248      186
+    east   M6         186       24      162      121
+    east   all     513 wires of 680 free tracks, 509 after the 25% derate
+
+Global routing held back a quarter of every layer and ended after its 10
+rounds with 2,930 overflowing crossings, 2,593 of them on M6, nearly all at
+x = 270 to 290 um around the east cut. With 50 rounds it did converge, but
+by detours: 401,305 units of demand against 293,984 for the fix below. The
+channel holds no cell pins above M3, so the top now holds back a tenth of M4
+to M7 (570 tracks at a cut), and global routing must converge::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    Total   4762763    293984   6.17%       0 / 0 / 0
+
+It converged in 13 rounds. Detailed routing of the development run ended
+with zero violations in 13.5 minutes, and the ECO's incremental route too.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after, development run
+   * - mean clock arrival of the top's registers, SS, tree stage / routed
+     - 548.3 ps / 495 ps
+     - 459.9 ps / 434.5 ps
+   * - spread of the branches' means, SS, tree stage / routed
+     - 106.7 ps / about 110 ps
+     - 27.6 ps / 40.8 ps
+   * - clock gates' input arrival, SS, tree stage
+     - 397 to 516 ps
+     - 339 to 399 ps
+   * - builder's delay buffers
+     - 68
+     - 21, and 5 shared level buffers
+   * - hold buffers: tree stage, global route, ECO
+     - 895, 1,436, 562 (2,893)
+     - 320, 1,658, 366 (2,344)
+   * - global-route overflow
+     - 2,930
+     - 0
+   * - detailed-route violations
+     - 0
+     - 0
+   * - flat func SS setup / hold
+     - +10.7 ps / +21.0 ps
+     - +17.0 ps / +16.7 ps
+   * - flat func FF setup / hold
+     - +249.6 ps / +5.9 ps
+     - +256.5 ps / +5.9 ps
+   * - flat shift FF hold
+     - +12.0 ps
+     - +12.2 ps
+   * - partitions' registers against the top's mean, SS / FF
+     - 10 to 38 ps before / within 5 ps
+     - 16 to 43 ps before / 15.5 ps before to 13.6 ps after
+
+The flat hold at FF (+5.9 ps) lies inside a lane in both runs and did not
+move.
+
+What did not improve
+--------------------
+
+Hold buffers fell by a fifth, not by most. After the tree stage the misses
+at FF are no longer led by branch pairs: they are short paths within one
+branch or between neighbours a few ps apart, mostly flop to scan input,
+which need buffers whatever the tree. The global-route stage also repairs
+some misses that a later session does not see. Its own final report at FF
+showed the ``u_tbl_output`` capture gate's clock 113.6 ps late through a
+56 ps leaf buffer, while the same database read again with its guides gave
+12.5 ps and 21.1 ps there and a slack of +123.4 ps on that path. The cause of
+the difference inside the session was not found.
+
+The lanes on the east side are clocked about 26 ps later than those on the
+west at SS (pins at 179 and 153 ps), although the tap sits midway between
+them. The routed trunk was not examined further.
+
+Not checked in the development run: sign-off, DRC and the project's other
+scripts, which the clean run covers.
