@@ -69,11 +69,13 @@ each decision and table beat against the reference model.
        decision output register their buses in their edge strips and again in
        the control block, and the mid channel holds rows for repeaters only
        (Specification, section Top, and the floorplan).
-     - The second routed top's global route overflowed by 2,930 crossings
-       in the mid channel, which the detailed router cleared. Its sign-off
-       found no pin over the slew limit at SS (worst 270.8 ps), once the
-       top's global-route repair took a 30% slew margin for the
-       ``smp_wr_data`` bus (run record "Second routed top").
+     - The channel's track budget is in the floorplan page, section Routing:
+       475 and 513 wires cross the two cuts at the centre column against
+       680 free horizontal tracks. With a tenth of M4 to M7 held back in the
+       channel's place of a quarter, the top's global route converged with
+       no overflow, and detailed routing ended with no violation (run record
+       "Top clock tree and mid channel"). Its sign-off found no pin over the
+       slew limit at SS.
    * - R5
      - A class with no record kept its value from the sector before, so the
        same sector gave different tables after a reset or after another
@@ -191,7 +193,17 @@ each decision and table beat against the reference model.
      - The top's drop analysis loads each partition's M6 supply pins with that
        partition's full sustained power (its SRAMs at 4 mW and 2.5 mW plus its
        measured cell power) and fails if a partition has no load.
-     - Static IR drop of the routed top. Not built yet.
+     - Static IR drop of the routed top in its sign-off (clean run at
+       commit ``d1b9dc8``). The sign-off's power step loads each lane
+       instance with the 43.69 mW and the estimator with the 6.34 mW of its
+       own sign-off run, so the drop analysis carries 183 mW in all. It
+       lumps a partition's load at one node inside the outline rather than
+       spreading it over the M6 supply pins, so the drop there is an
+       estimate. The worst drop is 11.5 mV (1.65% of 0.7 V) on each rail, at
+       ``u_lane1``, within the top's 2.25%. With the lane's own 0.27%
+       (1.9 mV) the levels add to 1.92% per rail, within 3%. The sign-off
+       runs the partitions first in ``make signoff``, since a top judged
+       before them would load them with nothing.
    * - R15
      - With the statistics cleared only at a start, a class that has records
        in pass 0 and none in pass 1 keeps pass 0's jitter in the final table.
