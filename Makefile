@@ -157,6 +157,7 @@ include scripts/power.mk
 # Hand-off views for chip integration, from the signed-off databases
 include scripts/handoff.mk
 include scripts/picture.mk
+include scripts/handoff_docs.mk
 
 # Continuous integration, the README's test command. The bench, mutants and the
 # lock run on the top's configuration; the lane is placed and checked, and the

@@ -18,4 +18,7 @@ top. It holds 20 SRAMs and, in the second routed top, 192,719 standard cells
    floorplan
    partitions
    integration
+   pin_plan
+   budgets
+   results
    design_review

@@ -9,8 +9,8 @@ the LDPC decoder and the final branch-metric table to the soft detector. The
 ports, registers and exact outcomes at the ports are given in :doc:`interface`,
 and the place and timing of every pin in :doc:`pin_plan`.
 
-Figures on this page come from the clean rebuild of every level at commit
-``fa2b5bf`` unless a row names another run.
+Figures on this page come from the closure run (``make signoff`` from a
+clean checkout at commit ``d1b9dc8``) unless a row names another run.
 
 Clocks
 ------
@@ -37,12 +37,15 @@ bridge's synchronizers, and each port belongs to one clock. The partitions'
 clocks are gated inside the block, so ``clk`` can keep running between
 sectors.
 
-Each clock enters on the north edge and reaches the block's port registers
-after the insertion delay below, measured on the routed block. Every port
-budget counts from the mean of these arrivals, so integration must clock the
-neighbours' registers to match it: a neighbour clocked at the block's clock
-port is early by the whole insertion delay, which its hold and the block's
-setup must then absorb.
+Each clock enters on the north edge and reaches the block's registers after
+the insertion delay below, measured on the routed block. Every port budget
+counts from the top's register whose clock arrival is nearest the mean over
+all of the top's registers (434.5 ps for ``clk`` and 66.4 ps for
+``apb_clk`` at SS). Integration must therefore clock the neighbours'
+registers to match the block's port registers. A neighbour clocked at the
+block's clock port would run about 440 ps ahead of them at SS, which the
+block's outputs would lose from their budgets and its inputs would have to
+hold for.
 
 .. list-table:: Clock at the port registers, from the clock port (ps)
    :header-rows: 1
@@ -53,22 +56,23 @@ setup must then absorb.
      - FF, min / mean / max
    * - samples
      - ``clk``
-     - XX
-     - XX
+     - 432.0 / 438.7 / 440.3
+     - 257.8 / 279.9 / 281.4
    * - decisions
      - ``clk``
-     - XX
-     - XX
+     - 432.0 / 450.3 / 453.1
+     - 257.8 / 285.5 / 288.0
    * - table
      - ``clk``
-     - XX
-     - XX
+     - 432.0 / 441.0 / 441.9
+     - 257.8 / 280.0 / 281.3
    * - APB
      - ``apb_clk``
-     - XX
-     - XX
+     - 65.7 / 66.4 / 67.7
+     - 38.8 / 39.4 / 40.4
 
-These are the figures of :doc:`budgets`, made by ``scripts/port_budgets.tcl``.
+These figures take each register midway between its early and late arrival,
+and they are generated into :doc:`budgets` by ``scripts/port_budgets.tcl``.
 
 Port budgets
 ------------
@@ -239,7 +243,7 @@ In scan shift, ``scan_mode`` and ``scan_en`` are high and both clocks run at
      - 79
 
 The lengths add the chains that the scan stage of each level stitched in
-this run (``scan_chains.txt`` of each level). Loading the longest chain takes
+the closure run (``scan_chains.txt`` of each level). Loading the longest chain takes
 3,624 cycles, 36.2 us at 100 MHz. ``make check-scan`` shifts a pattern through
 every chain of the routed top and partitions. Its last recorded pass was on
 the second routed top (flow of commit ``b44b807``), with the same lengths.
@@ -247,14 +251,14 @@ the second routed top (flow of commit ``b44b807``), with the same lengths.
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``, and no power switch. Its supply pins are the top's M9 straps: 22 for each net,
-1.6 um wide every 21.6 um, running the full height of the die (``VSS`` from
-x = 4.28 um, ``VDD`` from x = 6.28 um). The sign-off's static IR-drop check
-feeds each net at all of its M9 pins, so the SoC grid must reach every M9
-strap of both nets. The 3% drop allowed per rail is shared between the
-levels because their drops add: 2.25% for the top, from the M9 pins to the
-partitions' M6 pins, and 0.75% inside each partition. Integration owns the
-drop above M9.
+The block has one supply, ``VDD`` and ``VSS``, and no power switch. Its
+supply pins are the top's M9 straps, 22 for each net, 1.6 um wide every
+21.6 um and running the full height of the die (``VSS`` from x = 4.28 um,
+``VDD`` from x = 6.28 um). The sign-off's static IR-drop check feeds each net
+at all of its M9 pins, so the SoC grid must reach every M9 strap of both
+nets. The drops of the two levels add, so the 3% allowed per rail is shared
+as 2.25% for the top (from the M9 pins to the partitions' M6 pins) and 0.75%
+inside each partition. The drop above M9 is the SoC's.
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +268,15 @@ drop above M9.
      - run
    * - static IR drop, top / lane / estimator
      - 1.65% / 0.27% / 0.22% (limits 2.25%, 0.75%, 0.75%)
-     - sign-off of the second routed top and of the first routed partitions
-   * - power on the sustained workload, TT
+     - sign-off of each level in the closure run, the top with each
+       partition loaded with its own run's power
+   * - power on the sustained workload, TT, lane / estimator
+     - 43.7 mW / 6.3 mW
+     - sign-off of the partitions in the closure run (bench
+       ``test=workload``)
+   * - power on the sustained workload, TT, whole block
      - 182.9 mW
-     - sign-off of the second routed top (bench ``test=workload``)
+     - sign-off of the second routed top
    * - standard-cell power, workload / idle, TT
      - 68.8 mW / 1.63 mW (2.4%)
      - ``make idle-power`` on the second routed top
@@ -276,10 +285,11 @@ drop above M9.
      - ``make idle-power`` on the second routed top
 
 Idle means both clocks running, no sector loaded and the partitions' clock
-gates closed, which is how the block spends almost all of its time. The power
-figures are from the run before this one (``runs/top_route_second.rst``),
-since the sign-off and ``make idle-power`` have not been run on this rebuild.
-SRAM figures rest on the kit's typical-only SRAM model and are estimates.
+gates closed, which is how the block spends almost all of its time. The
+whole-block and idle figures are from the run before the closure run
+(``runs/top_route_second.rst``), because the closure run's top report and
+its idle power check had not been written when this page was. SRAM figures
+rest on the kit's typical-only SRAM model and are estimates.
 
 Routing layers
 --------------
