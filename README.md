@@ -21,13 +21,16 @@ The picture is drawn from the routed databases by `scripts/top_picture.py`
 The closure run, one `make -j3 signoff` from a clean checkout with an empty
 build folder at commit `d1b9dc8`, is in progress. So far it has given
 **SIGNOFF PASS** for the lane (27 checks passed) and the estimator (26), and
-the estimator's release run (`signoff run --release`) passed too. The top's
+the partitions' release runs (`signoff run --release`) passed too (lane 28,
+estimator 27). The top's
 sign-off has passed every check it has reached (lock, design, placement,
 equivalence, crossings, grid, parasitics, electrical, slack, corners,
-routing, clocks, bench, power, gate-level simulation, IR drop among them),
-and its mutant, LVS and DRC checks were still running when this commit was
-made. The project's flat timing and boundary clock checks passed in the same
-run. Until the run ends, the top is not signed off at this commit.
+routing, clocks, bench, power, gate-level simulation, IR drop, RTL,
+LVS and mutants among them), and its DRC check was still running when this
+commit was made. Every one of the project's own checks passed in the same
+run: flat timing, boundary clocks, idle power, cell mix, scan shift through
+every chain, and the four-state reset check. Until the top's DRC ends, the
+top is not signed off at this commit.
 
 The top's clock tree and mid channel were rebuilt at their causes
 (`runs/top_clock_channel.rst`). The clock gates' branches now spread by
@@ -55,7 +58,7 @@ figures are recorded in `runs/signoff.csv`. Records: `runs/top_clock_channel.rst
 | bench on the RTL | every run passes | 12 of 12 | `signoff run`, every level |
 | coverage, lines and branches | 90% | 99.8% and 99.7% | `signoff run --only coverage` on the top (in CI) |
 | mutants, all / control | 26 of 30 / 14 of 20 | lane 26 / 19, estimator 28 / 17 | partitions' sign-off; the top's in `make ci` |
-| lane sign-off | PASS | PASS (27 passed) | clean run |
+| lane sign-off | PASS | PASS (27 passed), release run PASS (28) | clean run |
 | estimator sign-off | PASS | PASS (26 passed), release run PASS (27) | clean run |
 | top sign-off | PASS | in progress, every check reached so far passed | clean run |
 | lane setup / hold, worst mode and corner | 0 | +17.0 ps / +5.9 ps | lane sign-off |
@@ -70,8 +73,10 @@ figures are recorded in `runs/signoff.csv`. Records: `runs/top_clock_channel.rst
 | DRC, LVS | clean | lane and estimator clean; top in progress | sign-off runs |
 | static IR drop | 0.75% in a partition, 2.25% at the top, 3% added | lane 0.27%, estimator 0.22%, top 1.65% with each partition loaded with its own run's power; lane and top add to 1.92% | sign-off runs |
 | workload power, typical | reported | lane 43.7 mW, estimator 6.3 mW, whole block 183 mW | sign-off runs |
-| SLVT share | at most 32% per level and whole | lane 17.2%, estimator 6.3%, top 15.7%, whole 15.8% | `make cell-mix` (development run of the top) |
-| cells | about 122,000 | 192,074 (lane 38,529 x 4, estimator 22,606, top 15,352), taps and fillers left out | `make cell-mix` (development run of the top) |
+| SLVT share | at most 32% per level and whole | lane 17.2%, estimator 6.3%, top 15.7%, whole 15.8% | `make cell-mix` |
+| cells | about 122,000 | 192,074 (lane 38,529 x 4, estimator 22,606, top 15,352), taps and fillers left out | `make cell-mix` |
+| scan shift through every chain | every chain | lane 4, estimator 4, top 9 (through the partitions): PASS | `make check-scan` |
+| idle standard-cell power | at most 15% of the workload's | 2.00% (1.37 mW against 68.56 mW, every pin annotated) | `make idle-power` |
 | four-state reset check | no control output unknown, every reset register known | PASS on the RTL and on a netlist of 608 registers; fails on `+skip_apb_reset` and `+skip_core_reset` | `bash tests/xcheck/run.sh` |
 | die, 2:1 | 2:1, at most 114,500 um2 | 478.44 x 239.22 um (114,451 um2) | `make top-floorplan` |
 
@@ -83,10 +88,8 @@ SRAMs' share of the power and IR drop.
 
 ## Open items
 
-- The top's sign-off (mutants, LVS, DRC), the idle power ratio, the cell
-  mix, the scan shift and the four-state reset check of the closure run had
-  not finished when this commit was made. The README's table and status will
-  be taken from that run once it ends.
+- The top's DRC check in the closure run had not finished when this commit
+  was made.
 - Hold buffers at the top fell by a fifth, not by most: 320 in the tree
   stage, 1,658 at global route and 366 in the ECO. The remaining misses are
   short flop-to-scan-input paths within a branch, and the global-route
@@ -104,8 +107,9 @@ SRAMs' share of the power and IR drop.
   run; its other weaknesses are listed in `runs/xcheck_reset_faults.rst`.
 - The DRC deck at the top runs on the windows that the sign-off tool draws,
   not the whole die.
-- `make -j3 ci` has not yet been timed in a clean clone; `make ci` took 21
-  minutes at commit `a97fc3d`.
+- `make -j3 ci` (`.ci/run`) took 15.7 minutes in a clean clone with an empty
+  HOME at commit `5556c8b`, while the closure run's top sign-off shared the
+  machine.
 - Cells are 192,074 against a plan of 122,000 (Design review, R17).
 
 ## Hand-off
