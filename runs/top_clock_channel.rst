@@ -149,5 +149,36 @@ The lanes on the east side are clocked about 26 ps later than those on the
 west at SS (pins at 179 and 153 ps), although the tap sits midway between
 them. The routed trunk was not examined further.
 
+Worst paths of the closure run
+------------------------------
+
+The closure run repeated the development run's top stage for stage (the
+same delay buffers, 320, 1,658 and 366 hold buffers, zero overflow and zero
+violations). Its worst paths:
+
+- The top's port output ``dec_valid`` at SS, +77.8 ps in the sign-off's
+  timing report (+37.8 ps in the second routed top). It starts at the core
+  reset synchronizer in the control block and crosses to the east strip
+  through seven repeaters to the NOR gate that forces the flag low::
+
+      0.4582 ^ u_reset.u_core_reset_sync.rst_n_sync$_DFF_PN0_/CLK
+      0.5220 v u_reset.u_core_reset_sync.rst_n_sync$_DFF_PN0_/QN
+      0.8197 v wire724/Y (BUFx4f_ASAP7_75t_L)
+      0.8667 ^ _18746_/Y (NOR2x1_ASAP7_75t_SL)
+      0.9157 ^ dec_valid (out)
+      0.0778   slack (MET)
+
+  The gating is combinational on purpose. Interface, section Resets, has
+  ``dec_valid`` and ``tbl_valid`` fall at once when ``rst_n`` is asserted,
+  without a clock edge, and a register in the east strip would hold the flag
+  for a cycle. Only the release of the reset is timed, and it meets its
+  budget, so the RTL stays as frozen.
+- Flat setup at SS, +17.0 ps, inside a lane (``u_sample_store.current_word``
+  to ``u_branch_metric.square``), equal to the lane's own sign-off.
+- Flat hold at FF, +5.9 ps, inside lanes 0, 2 and 3, from one bit of
+  ``u_sample_store.next_word`` to the next bit's scan input. The partitions'
+  own worst hold is +5.9 ps (lane) and +5.8 ps (estimator), at FF in both
+  modes.
+
 Not checked in the development run: sign-off, DRC and the project's other
 scripts, which the clean run covers.
