@@ -29,3 +29,9 @@ partition_route_first,2026-12-23,nre_lane,final,0.0170,0.0,0.0059,0,0,5292.2,385
 partition_route_first,2026-12-23,nre_estimator,final,0.0256,0.0,0.0058,0,0,3338.6,22606,d7ff670,sign-off FAIL on mutants (73.3%) and gatesim (lane assertion before reset); IR 0.22%
 top_route_first,2026-12-23,nre_top,grt,,,,3361,,,,b9e5b5c,global route did not converge after 20 rounds; stopped
 top_route_first,2026-12-23,nre_top,final,0.0587,0.0,-0.0359,2768,0,2412.7,15665,24d8bdb,overflow left to detailed route (0 violations); sign-off hold -35.9 ps at FF on tbl_ready; 2613 hold buffers
+top_clock_channel,2026-12-23,nre_top,cts,,,,,,,,7901b16,planned tree: branch spread 27.6 ps at SS (was 106.7); 320 hold buffers (was 895)
+top_clock_channel,2026-12-23,nre_top,grt,,,,0,,,,8bd61e9,M4-M7 held back 10%: converged in 13 rounds (was 2930 overflow); 1658 hold buffers
+top_clock_channel,2026-12-23,nre_top,final,0.0778,0.0,0.0119,0,0,,15352,8bd61e9,development run; route 0 violations in 13.5 min; ECO 366 hold buffers; flat SS +17.0/+16.7 FF hold +5.9 ps
+closure,2026-12-23,nre_lane,final,0.0170,0.0,0.0059,0,0,5292.2,38529,d1b9dc8,make signoff from a clean checkout: SIGNOFF PASS (27); release PASS (28)
+closure,2026-12-23,nre_estimator,final,0.0256,0.0,0.0058,0,0,3338.6,22606,d1b9dc8,make signoff from a clean checkout: SIGNOFF PASS (26); release PASS (27)
+closure,2026-12-23,nre_top,final,0.0778,0.0,0.0119,0,0,,15352,d1b9dc8,make signoff from a clean checkout; repeated the development run; project checks all PASS
