@@ -208,7 +208,10 @@ signoff-lane: lane-gds lane-views
 signoff-est: est-gds est-views
 	$(call SIGNOFF_LEVEL,nre_estimator)
 
+# The hand-off views come first, since the top's sign-off compares its
+# committed abstract and timing model with the ones just built.
 signoff-top: top-gds top-report signoff-lane signoff-est
+	-$(MAKE) handoff
 	$(call SIGNOFF_LEVEL,nre_top)
 
 signoff-checks: lane-gds lane-views est-gds est-views top-gds top-report

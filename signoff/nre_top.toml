@@ -149,3 +149,13 @@ reason = "registers are 32-bit words, so the two low address bits are not decode
 [[retimed]]
 registers = ["u_intake.last_index[0]", "u_intake.last_index[1]", "u_intake.last_index[2]", "u_intake.last_index[3]", "u_intake.last_index[4]"]
 reason = "the sequencer sets intake_beats in whole 32-beat units, so the low five bits of last_index are ones after every load, and synthesis replaces those registers with constants"
+
+# The top's abstract and slow timing model, committed with their generator
+# (make handoff-commit) and compared with the ones make handoff built
+[[rebuilt]]
+committed = "handoff/nre_top.lef"
+built = "build/handoff/lef/nre_top.lef"
+
+[[rebuilt]]
+committed = "handoff/nre_top_SS.lib"
+built = "build/handoff/lib/nre_top_SS.lib"
