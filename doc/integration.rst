@@ -245,8 +245,8 @@ In scan shift, ``scan_mode`` and ``scan_en`` are high and both clocks run at
 The lengths add the chains that the scan stage of each level stitched in
 the closure run (``scan_chains.txt`` of each level). Loading the longest chain takes
 3,624 cycles, 36.2 us at 100 MHz. ``make check-scan`` shifts a pattern through
-every chain of the routed top and partitions. Its last recorded pass was on
-the second routed top (flow of commit ``b44b807``), with the same lengths.
+every chain of the routed top and partitions, and it passed in the closure
+run.
 
 Power
 -----
@@ -275,21 +275,19 @@ inside each partition. The drop above M9 is the SoC's.
      - sign-off of the partitions in the closure run (bench
        ``test=workload``)
    * - power on the sustained workload, TT, whole block
-     - 182.9 mW
-     - sign-off of the second routed top
+     - 183 mW
+     - sign-off of the top in the closure run (the power its drop analysis
+       carries)
    * - standard-cell power, workload / idle, TT
-     - 68.8 mW / 1.63 mW (2.4%)
-     - ``make idle-power`` on the second routed top
+     - 68.6 mW / 1.37 mW (2.00%)
+     - ``make idle-power`` in the closure run
    * - whole block idle, TT
-     - 4.2 mW, of which 2.6 mW in the SRAMs' typical views
-     - ``make idle-power`` on the second routed top
+     - 3.9 mW, of which 2.6 mW in the SRAMs' typical views
+     - ``make idle-power`` in the closure run
 
 Idle means both clocks running, no sector loaded and the partitions' clock
-gates closed, which is how the block spends almost all of its time. The
-whole-block and idle figures are from the run before the closure run
-(``runs/top_route_second.rst``), because the closure run's top report and
-its idle power check had not been written when this page was. SRAM figures
-rest on the kit's typical-only SRAM model and are estimates.
+gates closed, which is how the block spends almost all of its time. SRAM
+figures rest on the kit's typical-only SRAM model and are estimates.
 
 Routing layers
 --------------
