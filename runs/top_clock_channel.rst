@@ -128,9 +128,21 @@ Before and after
    * - partitions' registers against the top's mean, SS / FF
      - 10 to 38 ps before / within 5 ps
      - 16 to 43 ps before / 15.5 ps before to 13.6 ps after
+   * - top port skew at SS / FF (closure run's sign-off)
+     - 28.8 ps / 33.1 ps
+     - 18.6 ps / 27.3 ps
+   * - top sign-off setup (``dec_valid``, SS) / hold (FF)
+     - +37.8 ps / +11.7 ps
+     - +77.8 ps / +11.9 ps
+   * - worst slew at SS, limit 320 ps
+     - 270.8 ps
+     - 316 ps
+   * - top cells (taps, fillers and decaps left out)
+     - 15,997
+     - 15,352
 
 The flat hold at FF (+5.9 ps) lies inside a lane in both runs and did not
-move.
+move. The worst slew rose and now sits 4 ps under its limit.
 
 What did not improve
 --------------------
