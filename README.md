@@ -110,9 +110,10 @@ SRAMs' share of the power and IR drop.
   run; its other weaknesses are listed in `runs/xcheck_reset_faults.rst`.
 - The DRC deck at the top runs on the windows that the sign-off tool draws,
   not the whole die.
-- `make -j3 ci` (`.ci/run`) took 15.7 minutes in a clean clone with an empty
-  HOME at commit `5556c8b`, while the closure run's top sign-off shared the
-  machine.
+- `make -j3 ci` (`.ci/run`) passed in a clean clone with an empty HOME in
+  16.2 minutes at commit `b5ed47a` (15.7 at `5556c8b`), with sign-off runs
+  sharing the machine. This is under the 20-minute aim, so it is no longer
+  an open item.
 - Cells are 192,074 against a plan of 122,000 (Design review, R17).
 
 ## Hand-off
