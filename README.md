@@ -110,10 +110,6 @@ SRAMs' share of the power and IR drop.
   run; its other weaknesses are listed in `runs/xcheck_reset_faults.rst`.
 - The DRC deck at the top runs on the windows that the sign-off tool draws,
   not the whole die.
-- `make -j3 ci` (`.ci/run`) passed in a clean clone with an empty HOME in
-  16.2 minutes at commit `b5ed47a` (15.7 at `5556c8b`), with sign-off runs
-  sharing the machine. This is under the 20-minute aim, so it is no longer
-  an open item.
 - Cells are 192,074 against a plan of 122,000 (Design review, R17).
 
 ## Hand-off
@@ -159,7 +155,7 @@ Only a SIGNOFF PASS verdict of `signoff run` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make -j3 ci` | the test command that CI runs: model tests, SRAM model test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane through placement with its early sign-off and floorplan check, and early sign-off of the estimator on its netlist |
+| `make -j3 ci` | the test command that CI runs: model tests, SRAM model test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane through placement with its early sign-off and floorplan check, and early sign-off of the estimator on its netlist; 16.2 minutes in a clean clone with an empty HOME at commit `b5ed47a` |
 | `make` | every level from synthesis to GDS, with the partitions' views |
 | `make -j3 signoff` | everything from a clean checkout to GDS, `signoff run --record` on every level (the partitions while the top is built, the top after them) and the project's own checks; about four hours |
 | `make handoff` | the hand-off views, read back |
