@@ -24,9 +24,10 @@ passed), the estimator (26) and the top (29), each with `--record`, and
 every one of the project's own checks passed in the same run: flat timing,
 boundary clocks, idle power, cell mix, scan shift through every chain and
 the four-state reset check. The command exited 0 after 3 h 40 min, and
-`signoff/pending` is empty. The partitions' release runs
-(`signoff run --release`) passed on the same databases (lane 28, estimator
-27). The DRC deck at the top ran on 231 of the die's 1,152 windows, as the
+`signoff/pending` is empty. **Release 1.0** is tagged `v1.0` on the commit that adds this line. The
+release runs (`signoff run --release`) passed on the closure run's
+databases: lane 28 checks, estimator 27, top 30 (`runs/release_1.0.rst`).
+What is still open is listed below. The DRC deck at the top ran on 231 of the die's 1,152 windows, as the
 sign-off tool draws them.
 
 The top's clock tree and mid channel were rebuilt at their causes
@@ -55,7 +56,7 @@ figures are recorded in `runs/signoff.csv`. Records: `runs/top_clock_channel.rst
 | bench on the RTL | every run passes | 12 of 12 | `signoff run`, every level |
 | coverage, lines and branches | 90% | 99.8% and 99.7% | `signoff run --only coverage` on the top (in CI) |
 | mutants, all / control | 26 of 30 / 14 of 20 | lane 26 / 19, estimator 28 / 17, top 29 / 18 | `signoff run`, every level; the top's in `make ci` |
-| lane sign-off | PASS | PASS (27 passed), release run PASS (28) | clean run |
+| lane sign-off | PASS | PASS (27 passed), release run PASS (28) | clean run, release run |
 | estimator sign-off | PASS | PASS (26 passed), release run PASS (27) | clean run |
 | top sign-off | PASS | PASS (29 passed) | clean run |
 | lane setup / hold, worst mode and corner | 0 | +17.0 ps / +5.9 ps | lane sign-off |
@@ -87,8 +88,6 @@ SRAMs' share of the power and IR drop.
 
 ## Open items
 
-- The top's release run (`signoff run --release`) had not finished when
-  this commit was made, so no release is tagged.
 - The worst slew at the top is 316 ps against 320 ps (`_12219_/Y` at SS),
   up from 270.8 ps in the second routed top.
 - No picture of the global route's congestion map before and after was
