@@ -38,6 +38,132 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 
+# Far loads of leaf nets
+# The global router keeps a clock net on the clock layers (M4 to M7) only if
+# it drives no register, and it counts a clock gate as one. The builder put
+# four clock gates 134 um apart on one leaf buffer (clknet_leaf_4_clk), and
+# three more loads on another, and the router took those nets along M2 for
+# up to 77 um: at FF the gates' outputs came 100 ps late through 120 ps gate
+# delays, at SS their inputs broke the 320 ps slew limit at global route,
+# and hold repair padded every path into their registers. A load more than
+# 20 um from a leaf driver that reaches one 40 um away or more gets a buffer
+# of its own beside it, fed from the net ahead of the leaf driver. The long
+# wire then drives buffers only and is routed on the clock layers, and the
+# load stays as many buffers from the root as before. A leaf driver left
+# without loads goes.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set feeds 0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc clock_pin_arrival {name} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+  return [sta::time_sta_ui [lindex [dict values [lindex [dict values $times] 0]] 0]]
+}
+# All far loads and their arrivals first, before any edit
+set planned {}
+set far_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf_driver [$driver getInst]
+  if {![string match BUF* [[$leaf_driver getMaster] getName]]} continue
+  lassign [$leaf_driver getLocation] dx dy
+  set far {}
+  set farthest 0
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      set leaf 1
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > 20} {
+      lappend far $iterm
+    }
+  }
+  if {!$leaf || $farthest < 40} continue
+  foreach iterm $far {
+    # Where the load passes the clock on: a gate's or a buffer's output, a
+    # register's clock pin
+    set inst [$iterm getInst]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        set pin "[$inst getName]/[[$output getMTerm] getName]"
+      }
+    }
+    dict set planned [$inst getName] [list $pin [clock_pin_arrival $pin]]
+  }
+  lappend far_nets [list $net $leaf_driver $far $farthest]
+}
+
+# The edits
+set feed_of {}
+foreach entry $far_nets {
+  lassign $entry net leaf_driver far farthest
+  set parent [[$leaf_driver findITerm A] getNet]
+  foreach iterm $far {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set feed [odb::dbInst_create $block $feed_master clk_far_feed_$feeds]
+    $feed setLocation $x [expr {$y + 4 * [[$inst getMaster] getHeight]}]
+    $feed setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block clk_far_feed_net_$feeds]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $parent
+    [$feed findITerm Y] connect $feed_net
+    $iterm disconnect
+    $iterm connect $feed_net
+    dict set feed_of clk_far_feed_$feeds [dict get $planned [$inst getName]]
+    incr feeds
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  puts [format "far loads of %s: %d of %d fed from %s (farthest %.0f um)" [$net getName] \
+          [llength $far] [expr {$loads + [llength $far]}] [$parent getName] $farthest]
+  if {$loads == 0} {
+    odb::dbInst_destroy $leaf_driver
+    odb::dbNet_destroy $net
+  }
+}
+global_connect
+puts "far-load buffers $feeds"
+
+# Each feed starts a level higher up the tree than the leaf driver did, and
+# the gate behind it no longer sees the long wire's slew, so its registers
+# are clocked early. Buffers go ahead of a feed until the load passes the
+# clock on within half a buffer of where the builder had it.
+estimate_parasitics -placement
+set far_delays 0
+dict for {feed entry} $feed_of {
+  lassign $entry pin before
+  for {set step 0} {$step < 8} {incr step} {
+    set now [clock_pin_arrival $pin]
+    if {$now > $before - 10.0} break
+    set feed_inst [$block findInst $feed]
+    lassign [$feed_inst getLocation] x y
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [[[$feed_inst findITerm A] getNet] getName] \
+      -load_pins [get_pins $feed/A] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clk_far_delay_$far_delays -net_name clk_far_delay_net_$far_delays
+    [[$feed_inst findITerm A] getNet] setSigType CLOCK
+    incr far_delays
+    estimate_parasitics -placement
+  }
+  puts [format "far load %s: clock at %.1f ps, %.1f ps as built, after %d delay buffers" $pin [clock_pin_arrival $pin] $before $step]
+}
+puts "far-load delay buffers $far_delays"
+
 # Partition branch
 # A trunk from a buffer beside the clk port to a tap in the mid channel at
 # the crossing, which drives the four lanes' pins, 41 um each way, and the
@@ -209,6 +335,11 @@ proc report_arrivals {} {
 }
 report_clock_skew -setup -digits 1
 report_arrivals
+
+# Scan chains in the order of the tree (flow/nre_top/scan_order.tcl)
+source flow/nre_top/scan_order.tcl
+scan_order_chains $build_dir/scan_chains.txt
+estimate_parasitics -placement
 
 # Repair
 repair_timing -setup

@@ -27,7 +27,8 @@ top-place: top-scan
 
 top-cts: top-place
 	$(STAGE) $(TOP_DIR)/5_cts.odb $(TOP_DIR)/4_place.odb $(TOP_REAL_VIEWS) $(TOP_SET) flow/common/routing.tcl \
-	  flow/nre_top/cts.tcl constraints/nre_top.func.sdc -- $(TOP) -log $(TOP_DIR)/5_cts.log flow/nre_top/cts.tcl
+	  flow/nre_top/cts.tcl flow/nre_top/scan_order.tcl $(TOP_DIR)/scan_chains.txt \
+	  constraints/nre_top.func.sdc -- $(TOP) -log $(TOP_DIR)/5_cts.log flow/nre_top/cts.tcl
 
 # The top's final stage is an ECO on its routed database, timed on the
 # parasitics extracted from it
