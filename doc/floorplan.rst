@@ -268,6 +268,21 @@ The top's clock tree is planned in three parts by ``flow/nre_top/cts.tcl``.
   the lanes' latest registers meet the mean of the top's registers. The delay
   is common to every top register, so it adds no skew between them.
 
+Two steps follow the builder in the same stage, before its hold repair.
+
+- Far loads. The global router keeps a clock net on the clock layers (M4 to
+  M7) only if it drives no register or clock gate. The builder hangs the 35
+  clock gates on a tree of their own, with up to four gates 134 um apart on
+  one leaf buffer, and such a net went along M2. Each load more than 20 um
+  from a leaf driver that reaches 40 um or more gets a buffer of its own
+  beside it, fed from the net ahead of the leaf driver, and delay buffers
+  ahead of it until the load passes the clock on where the builder had it.
+- Scan order. The chains are stitched by location before there is a tree, so
+  they hopped between clock gates' branches, where the derates on the
+  uncommon part of the tree exceed a flop's clock to output at FF.
+  ``flow/nre_top/scan_order.tcl`` stitches each top chain again in tree
+  order, with the same flops and ends.
+
 When the partitions were sinks of the same tree, the builder balanced every
 clock gate's branch on its own against the lanes' insertion delay with delay
 buffers of the branch's own. The gates' inputs then spread from 397 to
@@ -276,6 +291,10 @@ the spread of the branches' means at SS from 106.7 ps to 27.6 ps and the
 top's mean arrival from 548 ps to 460 ps after the tree stage, where hold
 repair then needs 320 buffers in place of 895 (``scripts/clock_tree_report.tcl``
 on the tree stage's database, run record "Top clock tree and mid channel").
+The far loads and the scan order take the hold buffers of the tree stage,
+global route and the ECO from 320, 1,658 and 366 to 92, 539 and 41, and the
+branches then spread by 39.6 ps at the tree stage (run record "Top hold
+buffers: scan order and far clock loads").
 
 Routing
 -------
@@ -352,6 +371,18 @@ the nets, with 35% more wire than the routed top needs. Above M3 the
 channel holds no cell pins to reach, so the top's global route holds back a
 tenth of M4 to M7 and a quarter of M2 and M3, which leaves 570 tracks, and
 it must end with no overflow. It converged with zero overflow in 13 rounds.
+
+.. figure:: images/top_congestion.png
+   :alt: Two congestion maps of the top's global route, one above the other
+
+   The top's global route on the tree-stage database of the closure flow,
+   without repair, before (above: a quarter of every layer held back, stopped
+   after 10 rounds, 2,756 overflow) and after (below: a tenth of M4 to M7,
+   converged, 0 overflow) the change. Each global-route cell shows the guides
+   of the busier direction over its nominal tracks, from dark blue (empty)
+   through green and yellow to red at 100%; overflowing cells are magenta and
+   the partitions' outlines grey. Drawn by ``make top-congestion-picture``
+   (``scripts/congestion_guides.tcl``, ``scripts/congestion_picture.py``).
 
 Checks
 ------

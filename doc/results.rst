@@ -1,8 +1,8 @@
 Results for integration
 =======================
 
-The figures below come from the closure run, one ``make signoff`` from a
-clean checkout with an empty build folder at commit ``d1b9dc8``. Flat timing
+The figures below come from the second clean run, one ``make signoff`` from
+a clean checkout with an empty build folder at commit ``c490db8``. Flat timing
 reads every level's final netlist and SPEF in one OpenSTA session a mode and
 corner (``make flat-timing``, ``scripts/flat_timing.tcl``), with the sign-off's
 5% derates and uncertainties, so the partitions' insides and the top's wires
@@ -21,23 +21,23 @@ Flat timing
      - worst hold through a partition pin
    * - func, SS
      - +17.0 ps
-     - +16.7 ps
-     - +240.3 ps
-     - +25.2 ps
+     - +24.8 ps
+     - +225.1 ps
+     - +44.8 ps
    * - func, FF
-     - +256.5 ps
+     - +269.5 ps
      - +5.9 ps
-     - +373.5 ps
-     - +6.7 ps
+     - +368.7 ps
+     - +13.3 ps
    * - shift, SS
-     - +823.2 ps
+     - +818.2 ps
      - +33.6 ps
-     - +9,253.6 ps
-     - +364.8 ps
+     - +9,261.6 ps
+     - +363.4 ps
    * - shift, FF
-     - +973.5 ps
-     - +12.2 ps
-     - +9,587.2 ps
+     - +969.7 ps
+     - +12.8 ps
+     - +9,591.6 ps
      - +194.5 ps
 
 No endpoint fails in any mode or corner. The worst setup path at SS lies
@@ -65,36 +65,38 @@ Latency from the ``clk`` port, midway between early and late arrival
      - mean at FF
      - against the top's mean
    * - top (3,228)
-     - 434.5 ps
+     - 435.3 ps
      - 0
-     - 260.7 ps
+     - 261.5 ps
      - 0
    * - lanes 0 and 2 (3,622 each)
-     - 391.6 ps
-     - -42.8 ps
-     - 250.5 ps
-     - -10.2 ps
+     - 390.1 ps
+     - -45.2 ps
+     - 249.3 ps
+     - -12.3 and -12.2 ps
    * - lanes 1 and 3
-     - 418.3 and 414.7 ps
-     - -16.2 and -19.8 ps
-     - 274.3 and 271.1 ps
-     - +13.6 and +10.4 ps
+     - 419.1 and 416.0 ps
+     - -16.2 and -19.3 ps
+     - 275.2 and 272.4 ps
+     - +13.7 and +10.9 ps
    * - estimator (2,873)
-     - 408.5 ps
-     - -26.0 ps
-     - 245.2 ps
-     - -15.5 ps
+     - 408.9 ps
+     - -26.4 ps
+     - 245.9 ps
+     - -15.6 ps
 
 Each lane's SRAMs are clocked about 80 ps ahead of its flip-flops on
 purpose, which costs their inputs no hold buffers. The east lanes (1 and 3)
-are clocked about 26 ps later than the west ones at SS, although the
-partition branch's tap stands midway between them.
+are clocked about 26 to 29 ps later than the west ones at SS, although the
+partition branch's tap stands midway between them: the tap's net is routed
+on signal layers, and its east half runs along M2 (run record "Top hold
+buffers: scan order and far clock loads").
 
 Idle power
 ----------
 
 The bench's ``test=workload`` run gives the gate-level activity of the whole
-block, every pin annotated (683,728 of 683,728), over two windows
+block, every pin annotated (680,440 of 680,440), over two windows
 (``make idle-power``, ``tests/power``).
 
 .. list-table::
@@ -106,14 +108,14 @@ block, every pin annotated (683,728 of 683,728), over two windows
      - SRAMs
    * - workload
      - 1,612 to 43,505 ns
-     - 68.56 mW
+     - 68.61 mW
      - 51.01 mW
    * - idle, after reset with the clocks running
      - 1,494 to 5,938 ns
-     - 1.37 mW
+     - 1.41 mW
      - 2.58 mW
 
-Idle standard-cell power is 2.00% of the workload's, against a target of at
+Idle standard-cell power is 2.05% of the workload's, against a target of at
 most 15%, because the clock gates at each partition's entry and in the
 top's blocks stop their trees while there is no sector. The SRAM power rests
 on the kit's typical-only SRAM view and is an estimate.

@@ -149,17 +149,31 @@ What did not improve
 
 Hold buffers fell by a fifth, not by most. After the tree stage the misses
 at FF are no longer led by branch pairs: they are short paths within one
-branch or between neighbours a few ps apart, mostly flop to scan input,
-which need buffers whatever the tree. The global-route stage also repairs
-some misses that a later session does not see. Its own final report at FF
-showed the ``u_tbl_output`` capture gate's clock 113.6 ps late through a
-56 ps leaf buffer, while the same database read again with its guides gave
-12.5 ps and 21.1 ps there and a slack of +123.4 ps on that path. The cause of
-the difference inside the session was not found.
+branch or between neighbours a few ps apart, mostly flop to scan input. The
+global-route stage's own final report at FF showed the ``u_tbl_output``
+capture gate's clock 113.6 ps late through a 56 ps leaf buffer, while the same
+database read again with its guides gave 12.5 ps and 21.1 ps there; the
+cause of the difference was not found in that run.
+
+Both were taken further in the run record "Top hold buffers: scan order and
+far clock loads". The scan-input misses were links between clock gates'
+branches, which a chain stitched before the tree makes; the late gate sat on
+a leaf net that the global router had taken along M2 for 77 um, so the
+global-route session was right about its own routes. The hold buffers fell
+from 2,344 to 672 there.
 
 The lanes on the east side are clocked about 26 ps later than those on the
 west at SS (pins at 179 and 153 ps), although the tap sits midway between
-them. The routed trunk was not examined further.
+them. The same record finds the cause: the tap's net, which drives the lanes'
+pins, is routed on signal layers, and its east half went along M2.
+
+The congestion map before and after the change is the figure in the
+floorplan page's Routing section (``doc/images/top_congestion.png``, drawn by
+``make top-congestion-picture``, on the closure flow's tree-stage database
+rebuilt at ``b74ab56``). Of the 375 overflowing global-route cells that the
+before route lists, 46 lie at x = 195.5 to 202.4 um, just west of the west
+cut, and 329 at x = 274.7 to 283.3 um, at the east cut, all between
+y = 112.3 and 128.3 um in the mid channel; the after route lists none.
 
 Worst paths of the closure run
 ------------------------------
