@@ -9,8 +9,8 @@ the LDPC decoder and the final branch-metric table to the soft detector. The
 ports, registers and exact outcomes at the ports are given in :doc:`interface`,
 and the place and timing of every pin in :doc:`pin_plan`.
 
-Figures on this page come from the closure run (``make signoff`` from a
-clean checkout at commit ``d1b9dc8``) unless a row names another run.
+Figures on this page come from the second clean run (``make signoff`` from
+a clean checkout at commit ``c490db8``) unless a row names another run.
 
 Clocks
 ------
@@ -40,7 +40,7 @@ sectors.
 Each clock enters on the north edge and reaches the block's registers after
 the insertion delay below, measured on the routed block. Every port budget
 counts from the top's register whose clock arrival is nearest the mean over
-all of the top's registers (434.5 ps for ``clk`` and 66.4 ps for
+all of the top's registers (435.3 ps for ``clk`` and 66.5 ps for
 ``apb_clk`` at SS). Integration must therefore clock the neighbours'
 registers to match the block's port registers. A neighbour clocked at the
 block's clock port would run about 440 ps ahead of them at SS, which the
@@ -56,20 +56,20 @@ hold for.
      - FF, min / mean / max
    * - samples
      - ``clk``
-     - 432.0 / 438.7 / 440.3
-     - 257.8 / 279.9 / 281.4
+     - 419.1 / 420.2 / 432.1
+     - 257.9 / 271.3 / 272.7
    * - decisions
      - ``clk``
-     - 432.0 / 450.3 / 453.1
-     - 257.8 / 285.5 / 288.0
+     - 432.1 / 446.1 / 448.4
+     - 257.9 / 288.9 / 291.1
    * - table
      - ``clk``
-     - 432.0 / 441.0 / 441.9
-     - 257.8 / 280.0 / 281.3
+     - 432.1 / 436.6 / 437.3
+     - 257.9 / 283.2 / 284.4
    * - APB
      - ``apb_clk``
-     - 65.7 / 66.4 / 67.7
-     - 38.8 / 39.4 / 40.4
+     - 65.9 / 66.5 / 67.4
+     - 38.9 / 39.4 / 40.1
 
 These figures take each register midway between its early and late arrival,
 and they are generated into :doc:`budgets` by ``scripts/port_budgets.tcl``.
@@ -243,10 +243,10 @@ In scan shift, ``scan_mode`` and ``scan_en`` are high and both clocks run at
      - 79
 
 The lengths add the chains that the scan stage of each level stitched in
-the closure run (``scan_chains.txt`` of each level). Loading the longest chain takes
+the second clean run (``scan_chains.txt`` of each level). Loading the longest chain takes
 3,624 cycles, 36.2 us at 100 MHz. ``make check-scan`` shifts a pattern through
-every chain of the routed top and partitions, and it passed in the closure
-run.
+every chain of the routed top and partitions, and it passed in the second
+clean run.
 
 Power
 -----
@@ -268,22 +268,22 @@ inside each partition. The drop above M9 is the SoC's.
      - run
    * - static IR drop, top / lane / estimator
      - 1.65% / 0.27% / 0.22% (limits 2.25%, 0.75%, 0.75%)
-     - sign-off of each level in the closure run, the top with each
+     - sign-off of each level in the second clean run, the top with each
        partition loaded with its own run's power
    * - power on the sustained workload, TT, lane / estimator
      - 43.7 mW / 6.3 mW
-     - sign-off of the partitions in the closure run (bench
+     - sign-off of the partitions in the second clean run (bench
        ``test=workload``)
    * - power on the sustained workload, TT, whole block
      - 183 mW
-     - sign-off of the top in the closure run (the power its drop analysis
+     - sign-off of the top in the second clean run (the power its drop analysis
        carries)
    * - standard-cell power, workload / idle, TT
-     - 68.6 mW / 1.37 mW (2.00%)
-     - ``make idle-power`` in the closure run
+     - 68.6 mW / 1.41 mW (2.05%)
+     - ``make idle-power`` in the second clean run
    * - whole block idle, TT
-     - 3.9 mW, of which 2.6 mW in the SRAMs' typical views
-     - ``make idle-power`` in the closure run
+     - 4.0 mW, of which 2.6 mW in the SRAMs' typical views
+     - ``make idle-power`` in the second clean run
 
 Idle means both clocks running, no sector loaded and the partitions' clock
 gates closed, which is how the block spends almost all of its time. SRAM

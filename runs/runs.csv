@@ -35,3 +35,7 @@ top_clock_channel,2026-12-23,nre_top,final,0.0778,0.0,0.0119,0,0,,15352,8bd61e9,
 closure,2026-12-23,nre_lane,final,0.0170,0.0,0.0059,0,0,5292.2,38529,d1b9dc8,make signoff from a clean checkout: SIGNOFF PASS (27); release PASS (28)
 closure,2026-12-23,nre_estimator,final,0.0256,0.0,0.0058,0,0,3338.6,22606,d1b9dc8,make signoff from a clean checkout: SIGNOFF PASS (26); release PASS (27)
 closure,2026-12-23,nre_top,final,0.0778,0.0,0.0119,0,0,,15352,d1b9dc8,make signoff from a clean checkout; repeated the development run; project checks all PASS
+top_hold_buffers,2026-12-24,nre_top,cts,,,,,,,,c490db8,scan chains in tree order: 135 hold buffers (was 320); with far-load feeds 92; branch spread 39.6 ps at SS
+top_hold_buffers,2026-12-24,nre_top,grt,,,,0,,,,c490db8,scan order alone 834 hold buffers; with far-load feeds 539 (was 1658); lane-pin side buffers tried: hold repair -168.7 ps at u_dec_port.last_sent and DPL-0036; not in the flow
+top_hold_buffers,2026-12-24,nre_top,final,0.0819,0.0,0.0120,0,0,,13708,c490db8,development run; ECO 41 hold buffers (was 366); sign-off passed all but rebuilt (committed model was the closure run's)
+closure_second,2026-12-24,nre_top,final,0.0819,0.0,0.0120,0,0,,13708,c490db8,second clean make signoff from a clean checkout: SIGNOFF PASS lane 27 estimator 26 top 30; all project checks PASS; 1 h 40 min

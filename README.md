@@ -13,28 +13,36 @@ partitions with five SRAMs each, one estimator partition and a top.
 ![The routed top: four lanes with five SRAMs each, the estimator at the centre south, the control block's cells above it, the west and east strips, and the repeaters in the mid channel between the lanes](doc/images/nre_top_layout.png)
 
 The picture is drawn by `scripts/top_picture.py`
-(`make top-picture`), from the closure run's databases (commit `d1b9dc8`).
+(`make top-picture`), from the second clean run's databases (commit `c490db8`).
 
 ## Status
 
 Every level is signed off. One `make -j3 signoff` from a clean checkout
-with an empty build folder at commit `d1b9dc8` (the closure run) rebuilt
-every level to GDS and gave **SIGNOFF PASS** for the lane (27 checks
-passed), the estimator (26) and the top (29), each with `--record`, and
-every one of the project's own checks passed in the same run: flat timing,
-boundary clocks, idle power, cell mix, scan shift through every chain and
-the four-state reset check. The command exited 0 after 3 h 40 min, and
-`signoff/pending` is empty. **Release 1.0** is tagged `v1.0` on the commit that adds this line. The
-release runs (`signoff run --release`) passed on the closure run's
-databases: lane 28 checks, estimator 27, top 30 (`runs/release_1.0.rst`).
-What is still open is listed below. The DRC deck at the top ran on 231 of the die's 1,152 windows, as the
-sign-off tool draws them.
+with an empty build folder at commit `c490db8` (the second clean run)
+rebuilt every level to GDS and gave **SIGNOFF PASS** for the lane (27
+checks passed), the estimator (26) and the top (30), each with
+`--record`, and every one of the project's own checks passed in the same
+run: flat timing, boundary clocks, idle power, cell mix, scan shift through
+every chain and the four-state reset check. The command ended after 1 h
+40 min with no error, every step's status file at 0, and `signoff/pending`
+is empty. What is still open is listed
+below. The DRC deck at the top ran on 231 of the die's 1,152
+windows, as the sign-off tool draws them.
+
+**Release 1.0** is tagged `v1.0` on commit `b74ab56`; its release runs
+(`signoff run --release`) passed on the first clean run's databases (commit
+`d1b9dc8`): lane 28 checks, estimator 27, top 30 (`runs/release_1.0.rst`).
+The second clean run changes only the top's tree stage, and no release run
+has been made on it.
 
 The top's clock tree and mid channel were rebuilt at their causes
-(`runs/top_clock_channel.rst`). The clock gates' branches now spread by
-27.6 ps at the tree stage instead of 106.7 ps, the top's registers are
-clocked 88 ps earlier at that stage, hold buffers fell from 2,893 to 2,344, and the
-global route converges with no overflow where it left 2,930 crossings.
+(`runs/top_clock_channel.rst`): the clock gates' branches spread by tens of
+ps instead of 106.7 ps, and the global route converges with no overflow
+where it left 2,930 crossings (the congestion map before and after is in the
+floorplan page). The top's hold buffers then fell from 2,893 to 672
+(`runs/top_hold_buffers.rst`): the scan chains are stitched again in the
+order of the clock tree, and clock gates that a leaf buffer reached over
+134 um, along M2, get a feed of their own.
 
 **RTL freeze:** the RTL and testbench were frozen at commit `0e45403`. A
 later RTL change needs a reason from a report, a review or a failing test,
@@ -43,10 +51,11 @@ assertions only after the first reset, because they fired in gate-level
 simulation before the lane's registered reset had acted. It is
 simulation-only, and the synthesized netlist did not change.
 
-Figures come from the closure run at commit `d1b9dc8`, unless a row names
-another run. Sign-off
-figures are recorded in `runs/signoff.csv`. Records: `runs/top_clock_channel.rst`
-(the top's clock tree and mid channel), `runs/xcheck_reset_faults.rst`,
+Figures come from the second clean run at commit `c490db8`, unless a row
+names another run. Sign-off
+figures are recorded in `runs/signoff.csv`. Records: `runs/top_hold_buffers.rst` (the top's hold buffers),
+`runs/top_clock_channel.rst` (the top's clock tree and mid channel),
+`runs/xcheck_reset_faults.rst`,
 `runs/top_route_second.rst`, `runs/mutants_second.rst`.
 
 | target | limit | measured | run |
@@ -56,27 +65,28 @@ figures are recorded in `runs/signoff.csv`. Records: `runs/top_clock_channel.rst
 | bench on the RTL | every run passes | 12 of 12 | `signoff run`, every level |
 | coverage, lines and branches | 90% | 99.8% and 99.7% | `signoff run --only coverage` on the top (in CI) |
 | mutants, all / control | 26 of 30 / 14 of 20 | lane 26 / 19, estimator 28 / 17, top 29 / 18 | `signoff run`, every level; the top's in `make ci` |
-| lane sign-off | PASS | PASS (27 passed), release run PASS (28) | clean run, release run |
-| estimator sign-off | PASS | PASS (26 passed), release run PASS (27) | clean run |
-| top sign-off | PASS | PASS (29 passed) | clean run |
+| lane sign-off | PASS | PASS (27 passed); release run PASS (28) on the first clean run | second clean run; release 1.0 |
+| estimator sign-off | PASS | PASS (26 passed); release run PASS (27) on the first clean run | second clean run; release 1.0 |
+| top sign-off | PASS | PASS (30 passed) | second clean run |
 | lane setup / hold, worst mode and corner | 0 | +17.0 ps / +5.9 ps | lane sign-off |
 | estimator setup / hold | 0 | +25.6 ps / +5.8 ps | estimator sign-off |
-| top setup / hold, own registers, partitions by their views | 0 | setup +77.8 ps (`dec_valid` at SS), hold +11.9 ps (FF), both modes at SS, TT and FF | top sign-off |
-| top port skew, clk | 55.6 ps | 18.6 ps at SS, 27.3 ps at FF | top sign-off |
-| slew | 320 ps | worst 316 ps at SS, no pin over | top sign-off |
-| core clock, flat across both levels | met | SS setup +17.0 ps, hold +16.7 ps; FF setup +256.5 ps, hold +5.9 ps (inside a lane) | `make flat-timing` |
-| shift mode, flat | met | setup +823.2 ps, hold +12.2 ps (FF) | `make flat-timing` |
-| clock at partition boundaries, SS | reported | partitions' registers 16 to 43 ps before the top's mean of 434.5 ps; at FF 15.5 ps before to 13.6 ps after | `make boundary-clocks` |
-| top clock-gate branch spread, SS | a few tens of ps | 27.6 ps at the tree stage, 40.8 ps routed | `scripts/clock_tree_report.tcl` |
+| top setup / hold, own registers, partitions by their views | 0 | setup +81.9 ps (`dec_valid` at SS), hold +12.0 ps (FF), both modes at SS, TT and FF | top sign-off |
+| top port skew, clk | 55.6 ps | 16.2 ps at SS, 29.6 ps at FF | top sign-off |
+| slew | 320 ps | worst 301.4 ps at SS (`_18688_/Y`), no pin over | top sign-off |
+| core clock, flat across both levels | met | SS setup +17.0 ps, hold +24.8 ps; FF setup +269.5 ps, hold +5.9 ps (inside a lane) | `make flat-timing` |
+| shift mode, flat | met | setup +818.2 ps, hold +12.8 ps (FF) | `make flat-timing` |
+| clock at partition boundaries, SS | reported | partitions' registers 16 to 45 ps before the top's mean of 435.3 ps; at FF 15.6 ps before to 13.7 ps after | `make boundary-clocks` |
+| top clock-gate branch spread, SS | a few tens of ps | 39.6 ps at the tree stage, 43.2 ps routed | `scripts/clock_tree_report.tcl` |
+| top hold buffers | most of the 2,893 of the second routed top gone | 92 in the tree stage, 539 at global route, 41 in the ECO (672) | tree stage, global route and ECO logs |
 | top global route overflow | 0 | 0 | `make top-grt` |
 | routing | no violation | 0 at every level | detailed route, `signoff run` routing |
-| DRC, LVS | clean | clean at every level (top: 231 of 1,152 windows drawn; 95,283 markers in the 20 rules that stock blocks break too, not judged by the tool) | sign-off runs |
+| DRC, LVS | clean | clean at every level (top: 231 of 1,152 windows drawn; 95,705 markers in the 20 rules that stock blocks break too, not judged by the tool) | sign-off runs |
 | static IR drop | 0.75% in a partition, 2.25% at the top, 3% added | lane 0.27%, estimator 0.22%, top 1.65% with each partition loaded with its own run's power; lane and top add to 1.92% | sign-off runs |
 | workload power, typical | reported | lane 43.7 mW, estimator 6.3 mW, whole block 182.6 mW | sign-off runs |
-| SLVT share | at most 32% per level and whole | lane 17.2%, estimator 6.3%, top 15.7%, whole 15.8% | `make cell-mix` |
-| cells | about 122,000 | 192,074 (lane 38,529 x 4, estimator 22,606, top 15,352), taps and fillers left out | `make cell-mix` |
+| SLVT share | at most 32% per level and whole | lane 17.2%, estimator 6.3%, top 17.6%, whole 15.9% | `make cell-mix` |
+| cells | about 122,000 | 190,430 (lane 38,529 x 4, estimator 22,606, top 13,708), taps and fillers left out | `make cell-mix` |
 | scan shift through every chain | every chain | lane 4, estimator 4, top 9 (through the partitions): PASS | `make check-scan` |
-| idle standard-cell power | at most 15% of the workload's | 2.00% (1.37 mW against 68.56 mW, every pin annotated) | `make idle-power` |
+| idle standard-cell power | at most 15% of the workload's | 2.05% (1.41 mW against 68.61 mW, every pin annotated) | `make idle-power` |
 | four-state reset check | no control output unknown, every reset register known | PASS on the RTL and on a netlist of 608 registers; fails on `+skip_apb_reset` and `+skip_core_reset` | `bash tests/xcheck/run.sh` |
 | die, 2:1 | 2:1, at most 114,500 um2 | 478.44 x 239.22 um (114,451 um2) | `make top-floorplan` |
 
@@ -88,17 +98,14 @@ SRAMs' share of the power and IR drop.
 
 ## Open items
 
-- The worst slew at the top is 316 ps against 320 ps (`_12219_/Y` at SS),
-  up from 270.8 ps in the second routed top.
-- No picture of the global route's congestion map before and after was
-  made; the run record keeps the report's lines.
-- Hold buffers at the top fell by a fifth, not by most: 320 in the tree
-  stage, 1,658 at global route and 366 in the ECO. The remaining misses are
-  short flop-to-scan-input paths within a branch, and the global-route
-  stage repairs some misses that a later session does not see
-  (`runs/top_clock_channel.rst`).
-- The east lanes are clocked about 26 ps later than the west lanes at SS,
-  although the partition tap sits midway between them.
+- The east lanes are clocked 26 to 29 ps later than the west lanes at SS,
+  although the partition tap sits midway between them. The cause is known:
+  the tap's net drives the lanes' clock pins, so the global router routes it
+  on signal layers, and its east half goes along M2. One attempt, a buffer
+  beside each side's pair of lane pins, failed at global route and is not in
+  the flow (`runs/top_hold_buffers.rst`).
+- The top's global route repairs hold on its own parasitics and leaves
+  41 misses to the ECO on the extracted ones.
 - Margins are thin: flat hold is 5.9 ps at FF inside a lane, and the
   partitions' own hold is 5.8 to 5.9 ps.
 - Mutant survivors that only a bench at a partition's own ports could reach,
@@ -109,7 +116,7 @@ SRAMs' share of the power and IR drop.
   run; its other weaknesses are listed in `runs/xcheck_reset_faults.rst`.
 - The DRC deck at the top runs on the windows that the sign-off tool draws,
   not the whole die.
-- Cells are 192,074 against a plan of 122,000 (Design review, R17).
+- Cells are 190,430 against a plan of 122,000 (Design review, R17).
 
 ## Hand-off
 
@@ -156,7 +163,7 @@ Only a SIGNOFF PASS verdict of `signoff run` counts as signed off.
 |---|---|
 | `make -j3 ci` | the test command that CI runs: model tests, SRAM model test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane through placement with its early sign-off and floorplan check, and early sign-off of the estimator on its netlist; 16.2 minutes in a clean clone with an empty HOME at commit `b5ed47a` |
 | `make` | every level from synthesis to GDS, with the partitions' views |
-| `make -j3 signoff` | everything from a clean checkout to GDS, `signoff run --record` on every level (the partitions while the top is built, the top after them) and the project's own checks; about four hours |
+| `make -j3 signoff` | everything from a clean checkout to GDS, `signoff run --record` on every level (the partitions while the top is built, the top after them) and the project's own checks; 1 h 40 min in the second clean run |
 | `make handoff` | the hand-off views, read back |
 | `make lane-gds`, `make est-gds`, `make top-gds` | one level to GDS (stages: synth, floorplan, pdn, scan, place, cts, grt, route, final, gds; the top's final stage is its ECO) |
 | `make lane-views`, `make est-views` | a partition's abstract and its Liberty at SS, TT and FF, one corner a session |
@@ -165,6 +172,7 @@ Only a SIGNOFF PASS verdict of `signoff run` counts as signed off.
 | `make cell-mix`, `make idle-power` | threshold mix, cell counts and utilization of the routed levels, and the idle power ratio |
 | `make check-floorplan`, `make check-scan` | the floorplan and scan targets on each placed level, and a shift through every scan chain of the routed levels |
 | `make top-picture` | the layout picture above |
+| `make top-congestion-picture` | the congestion map of the top's global route before and after the channel's track budget (floorplan page) |
 | `make cases` | regenerates `tests/cases` from the model |
 
 `build/` holds every result and is not committed. A stage reruns only when the
