@@ -1,6 +1,7 @@
-# Top ECO on the routed database: a buffer at each port that meets logic,
-# slew repair and hold repair at FF, an incremental route, then the final
-# database as flow/common/final.tcl writes it
+# Top ECO on the routed database: delay buffers that align the far-load
+# branches (measured by flow/nre_top/align.tcl), a buffer at each port that
+# meets logic, slew repair and hold repair at FF, an incremental route, then
+# the final database as flow/common/final.tcl writes it
 
 source flow/common/setup.tcl
 source flow/common/routing.tcl
@@ -31,6 +32,94 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# Far-load alignment
+# flow/nre_top/align.tcl measured each far-load gate's registers against the
+# top's mean on the extracted parasitics, at SS and at FF in sessions of
+# their own, as routed and with one delay buffer ahead of the gate. Each
+# gate gets 0, 1 or 2 such buffers: of every choice, the one that keeps all
+# far-load registers closest to the top's mean at both corners (the worst
+# distance), the mean moving with the delayed registers; fewer buffers on a
+# tie. Every other register stays as routed.
+proc read_alignment {file} {
+  set rows {}
+  set handle [open $file r]
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 9 || ![string is double -strict [lindex $line 1]]} {
+      error "unparsed line in $file: $line"
+    }
+    lassign $line gate earliest latest mean count total earliest1 - -
+    dict set rows $gate [list $earliest $latest $mean $count $total [expr {$earliest1 - $earliest}]]
+  }
+  close $handle
+  if {![dict size $rows]} {
+    error "no far-load gates in $file"
+  }
+  return $rows
+}
+set alignment {}
+foreach align_corner {SS FF} {
+  dict set alignment $align_corner [read_alignment $build_dir/6_align_$align_corner.txt]
+}
+set align_gates [lsort [dict keys [dict get $alignment SS]]]
+if {$align_gates ne [lsort [dict keys [dict get $alignment FF]]]} {
+  error "the SS and FF alignment files name different gates"
+}
+proc alignment_worst {alignment gates counts} {
+  set worst 0.0
+  dict for {align_corner rows} $alignment {
+    set mean [lindex [dict get $rows [lindex $gates 0]] 2]
+    foreach gate $gates count $counts {
+      lassign [dict get $rows $gate] - - - registers total delay
+      set mean [expr {$mean + double($registers) * $count * $delay / $total}]
+    }
+    foreach gate $gates count $counts {
+      lassign [dict get $rows $gate] earliest latest - - - delay
+      set worst [expr {max($worst, abs($earliest + $count * $delay - $mean), abs($latest + $count * $delay - $mean))}]
+    }
+  }
+  return $worst
+}
+set choices {{}}
+foreach gate $align_gates {
+  set longer {}
+  foreach choice $choices {
+    foreach count {0 1 2} {
+      lappend longer [concat $choice $count]
+    }
+  }
+  set choices $longer
+}
+set best ""
+foreach choice $choices {
+  set worst [alignment_worst $alignment $align_gates $choice]
+  set buffers [tcl::mathop::+ {*}$choice]
+  if {$best eq "" || $worst < [lindex $best 0] - 1e-6 ||
+      (abs($worst - [lindex $best 0]) <= 1e-6 && $buffers < [lindex $best 1])} {
+    set best [list $worst $buffers $choice]
+  }
+}
+puts [format "far-load alignment: worst distance from the mean %.1f ps as routed, %.1f ps predicted with %d delay buffers" \
+        [alignment_worst $alignment $align_gates [lrepeat [llength $align_gates] 0]] [lindex $best 0] [lindex $best 1]]
+set dbu [$block getDbUnitsPerMicron]
+set aligned 0
+foreach gate_name $align_gates count [lindex $best 2] {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "no gate $gate_name in $build_dir/6_route.odb"
+  }
+  lassign [$gate getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [[[$gate findITerm CLK] getNet] getName] \
+      -load_pins [get_pins "$gate_name/CLK"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clk_align_$aligned -net_name clk_align_net_$aligned
+    [[$gate findITerm CLK] getNet] setSigType CLOCK
+    incr aligned
+  }
+  puts "far-load gate $gate_name: $count delay buffers"
+}
 
 # Port buffers
 # Every switching port must meet a buffer first. Clock ports keep their trees.

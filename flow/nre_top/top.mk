@@ -32,7 +32,7 @@ top-cts: top-place
 
 # The top's final stage is an ECO on its routed database, timed on the
 # parasitics extracted from it
-TOP_ECO_INPUTS = $(TOP_DIR)/6_route.spef constraints/nre_top.func.sdc $(TOP_REAL_VIEWS)
+TOP_ECO_INPUTS = $(TOP_DIR)/6_route.spef $(TOP_DIR)/6_align_SS.txt $(TOP_DIR)/6_align_FF.txt constraints/nre_top.func.sdc $(TOP_REAL_VIEWS)
 $(eval $(call ROUTED_STAGES,top,nre_top,top-cts,$(TOP_REAL_VIEWS),nre_lane nre_estimator,flow/nre_top/eco.tcl,$(TOP_ECO_INPUTS)))
 top-gds: lane-gds est-gds
 
@@ -59,3 +59,14 @@ top-check: top-place
 	env LEVEL=nre_top $(CHECK)
 
 check-floorplan: lane-check est-check top-check
+
+# Far-load branches measured on the routed top's parasitics, one corner a
+# session, for the alignment in the ECO (flow/nre_top/align.tcl)
+.PHONY: top-align
+top-final: top-align
+top-align: top-extract
+	for corner in SS FF; do \
+	  $(STAGE) $(TOP_DIR)/6_align_$$corner.txt $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef $(TOP_SET) \
+	    flow/common/routing.tcl flow/nre_top/align.tcl constraints/nre_top.func.sdc $(TOP_REAL_VIEWS) \
+	    -- env ALIGN_CORNER=$$corner LEVEL=nre_top $(OPENROAD) -log $(TOP_DIR)/6_align_$$corner.log flow/nre_top/align.tcl || exit 1; \
+	done
