@@ -314,6 +314,19 @@ spread by 44.6 ps at the tree stage and 42.3 ps routed at SS, and the
 lanes' clk pins were clocked within 3.1 ps of each other at SS and FF (run
 record "Top clock branches on the clock layers").
 
+The strips' clock gates hang behind repeated lines through the mid channel.
+The tree stage's estimate reads those lines 13 to 24 ps too slow against the
+rest of the tree, and routed, the west strip's port registers were clocked
+27.4 ps before the top's mean at SS. The top's ECO therefore lines up these
+far-load branches on the routed top's extracted parasitics:
+``flow/nre_top/align.tcl`` measures each far-load gate's registers at SS and
+FF with and without a delay buffer, and the ECO gives each gate the count of
+buffers (0 to 2) that keeps them all closest to the mean at both corners. In
+the development run (commit ``c591e54``) it inserted five, the port skew fell
+to 10.2 ps at SS and 15.8 ps at FF, and the branches spread by 22.9 ps at SS
+(run record "Top port skew: far-load branches aligned on extracted
+parasitics").
+
 Routing
 -------
 

@@ -41,8 +41,9 @@ sectors.
 Each clock enters on the north edge and reaches the block's registers after
 the insertion delay below, measured on the routed block. Every port budget
 counts from the top's register whose clock arrival is nearest the mean over
-all of the top's registers (397.6 ps for ``clk`` and 66.4 ps for
-``apb_clk`` at SS). Integration must therefore clock the neighbours'
+all of the top's registers (400.9 ps for ``clk`` and 66.4 ps for
+``apb_clk`` at SS, in the development run of the top's far-load alignment,
+commit ``c591e54``). Integration must therefore clock the neighbours'
 registers to match the block's port registers. A neighbour clocked at the
 block's clock port would run about 400 ps ahead of them at SS, which the
 block's outputs would lose from their budgets and its inputs would have to
@@ -57,23 +58,24 @@ hold for.
      - FF, min / mean / max
    * - samples
      - ``clk``
-     - 370.2 / 372.2 / 402.0
-     - 232.3 / 233.6 / 240.5
+     - 393.3 / 394.9 / 402.0
+     - 240.5 / 247.1 / 248.5
    * - decisions
      - ``clk``
-     - 391.2 / 392.8 / 402.0
-     - 240.5 / 247.0 / 249.2
+     - 391.3 / 392.9 / 402.0
+     - 240.5 / 247.1 / 249.3
    * - table
      - ``clk``
-     - 382.7 / 383.9 / 402.0
-     - 240.5 / 241.9 / 242.9
+     - 402.0 / 406.3 / 407.9
+     - 240.5 / 255.2 / 256.5
    * - APB
      - ``apb_clk``
      - 65.2 / 66.3 / 68.6
      - 38.5 / 39.3 / 41.0
 
 These figures take each register midway between its early and late arrival,
-and they are generated into :doc:`budgets` by ``scripts/port_budgets.tcl``.
+and they are generated into :doc:`budgets` by ``scripts/port_budgets.tcl``,
+from the same development run.
 
 Port budgets
 ------------

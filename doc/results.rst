@@ -3,7 +3,9 @@ Results for integration
 
 The figures below come from the third clean run, one ``make signoff`` from
 a clean checkout with an empty build folder at commit ``d90e70c`` (release
-1.1). Flat timing
+1.1), unless a section names another run. The development run of the top's
+far-load alignment (commit ``c591e54``) gave the same flat timing, except
++256.9 ps for setup at FF in functional mode. Flat timing
 reads every level's final netlist and SPEF in one OpenSTA session a mode and
 corner (``make flat-timing``, ``scripts/flat_timing.tcl``), with the sign-off's
 5% derates and uncertainties, so the partitions' insides and the top's wires
@@ -55,7 +57,10 @@ Clock at the partition boundaries
 ---------------------------------
 
 Latency from the ``clk`` port, midway between early and late arrival
-(``make boundary-clocks``).
+(``make boundary-clocks``), from the development run of the top's far-load
+alignment (run record "Top port skew: far-load branches aligned on
+extracted parasitics": the third clean run's build with the top's ECO of
+commit ``c591e54``).
 
 .. list-table::
    :header-rows: 1
@@ -66,32 +71,35 @@ Latency from the ``clk`` port, midway between early and late arrival
      - mean at FF
      - against the top's mean
    * - top (3,228)
-     - 397.6 ps
+     - 400.9 ps
      - 0
-     - 238.7 ps
+     - 240.7 ps
      - 0
    * - lanes 0 and 2 (3,622 each)
      - 382.6 and 382.3 ps
-     - -14.9 and -15.2 ps
+     - -18.2 and -18.5 ps
      - 240.7 and 240.4 ps
-     - +1.9 and +1.6 ps
+     - -0.0 and -0.3 ps
    * - lanes 1 and 3
      - 385.6 and 385.0 ps
-     - -12.0 and -12.6 ps
+     - -15.3 and -15.9 ps
      - 243.6 and 243.0 ps
-     - +4.8 and +4.2 ps
+     - +2.9 and +2.3 ps
    * - estimator (2,873)
      - 400.0 ps
-     - +2.4 ps
+     - -0.9 ps
      - 245.2 ps
-     - +6.5 ps
+     - +4.6 ps
 
 Each lane's SRAMs are clocked about 80 ps ahead of its flip-flops on
 purpose, which costs their inputs no hold buffers. The four lanes are
 clocked within 3.2 ps of each other at both corners, the east ones (1
 and 3) the later. Their clk pins each hang on a buffer that the partition
 tap drives, so the tap's net stays on the clock layers (run record "Top
-clock branches on the clock layers").
+clock branches on the clock layers"). The partitions' own registers are
+those of the third clean run; the top's mean is 3.3 ps later at SS and
+2.0 ps later at FF than there (397.6 and 238.7 ps), since the ECO delays
+five far-load branches of the top.
 
 Idle power
 ----------

@@ -267,7 +267,10 @@ repeated wire is therefore 22 ps too slow against the rest of the tree, and
 the alignment at the tree stage, which reads that estimate, cannot see it.
 At FF the port skew fell from 29.6 to 10.5 ps. Aligning the strips'
 branches again on global-route parasitics would address it, and has not
-been built. This was one attempt.
+been built. This was one attempt. The second, in run record "Top port
+skew: far-load branches aligned on extracted parasitics", found that the
+global route's parasitics read those branches worse still, and aligns them
+in the ECO on the extracted ones: 10.2 ps at SS.
 
 The top's setup slack at SS, still on ``dec_valid``, fell from +81.9 to
 +52.4 ps. Its path was not looked at in detail.

@@ -17,7 +17,19 @@ The picture is drawn by `scripts/top_picture.py`
 
 ## Status
 
-Every level is signed off. One `make -j3 signoff` from a clean checkout
+Commit `10e753c` on main changes the top's final stage: its ECO now lines up
+the strips' far-load clock branches on the routed top's extracted
+parasitics (`flow/nre_top/align.tcl`), which takes the top's port skew at SS
+from 27.4 to 10.2 ps (run record `runs/top_port_skew.rst`). Its figures
+come from a development run (the third clean run's build with the new ECO)
+and from `signoff run --only timing` on it (SIGNOFF PARTIAL, every timing
+group passed); that top has had no full sign-off yet. A fourth clean run,
+`make -j3 signoff` from a clean checkout at `10e753c`, was started and had
+not finished when this page was written. Until it passes, release 1.1
+below is the signed-off design, and main differs from it only in the top's
+ECO (five clock delay buffers more) and the top's committed slow model.
+
+Release 1.1 is signed off at every level. One `make -j3 signoff` from a clean checkout
 with an empty build folder at commit `d90e70c` (the third clean run)
 rebuilt every level to GDS and gave **SIGNOFF PASS** for the lane (27
 checks passed), the estimator (26) and the top (30), each with
@@ -56,8 +68,10 @@ simulation before the lane's registered reset had acted. It is
 simulation-only, and the synthesized netlist did not change.
 
 Figures come from the third clean run at commit `d90e70c`, unless a row
-names another run. Sign-off figures are recorded in `runs/signoff.csv`.
-Records: `runs/release_1.1.rst`, `runs/top_clock_branches.rst` (the top's
+names another run; "development run" is the run of `runs/top_port_skew.rst`
+at commit `c591e54`. Sign-off figures are recorded in `runs/signoff.csv`.
+Records: `runs/top_port_skew.rst` (the far-load branches aligned in the
+ECO), `runs/release_1.1.rst`, `runs/top_clock_branches.rst` (the top's
 clock branches on the clock layers), `runs/top_hold_buffers.rst` (the top's hold buffers),
 `runs/top_clock_channel.rst` (the top's clock tree and mid channel),
 `runs/xcheck_reset_faults.rst`,
@@ -75,23 +89,23 @@ clock branches on the clock layers), `runs/top_hold_buffers.rst` (the top's hold
 | top sign-off | PASS | PASS (30 passed, `rebuilt` included); release run PASS (31) | third clean run; release 1.1 |
 | lane setup / hold, worst mode and corner | 0 | +17.0 ps / +5.9 ps | lane sign-off |
 | estimator setup / hold | 0 | +25.6 ps / +5.8 ps | estimator sign-off |
-| top setup / hold, own registers, partitions by their views | 0 | setup +52.4 ps (`dec_valid` at SS), hold +12.0 ps (FF), both modes at SS, TT and FF | top sign-off |
-| top port skew, clk | 55.6 ps | 27.4 ps at SS (`u_intake_west`, early), 10.5 ps at FF | top sign-off |
+| top setup / hold, own registers, partitions by their views | 0 | setup +52.4 ps (`dec_valid` at SS), hold +12.0 ps (FF), both modes at SS, TT and FF; development run +56.4 ps and +12.0 ps | top sign-off; development run `--only timing` |
+| top port skew, clk | 55.6 ps | development run: 10.2 ps at SS, 13.5 ps at TT, 15.8 ps at FF (`u_tbl_port`, late); third clean run 27.4 ps at SS (`u_intake_west`, early), 10.5 ps at FF | development run `--only timing`; top sign-off |
 | slew | 320 ps | worst 308.1 ps at SS (`_12219_/Y`), no pin over | top sign-off |
-| core clock, flat across both levels | met | SS setup +17.0 ps, hold +24.8 ps; FF setup +256.6 ps, hold +5.9 ps (inside a lane) | `make flat-timing` |
+| core clock, flat across both levels | met | SS setup +17.0 ps, hold +24.8 ps; FF setup +256.6 ps, hold +5.9 ps (inside a lane); development run the same, FF setup +256.9 ps | `make flat-timing` |
 | shift mode, flat | met | setup +821.9 ps, hold +12.6 ps (FF) | `make flat-timing` |
-| clock at partition boundaries | reported | at SS the lanes' registers 12.0 to 15.2 ps before the top's mean of 397.6 ps and the estimator's 2.4 ps after; at FF 1.6 to 6.5 ps after the mean of 238.7 ps | `make boundary-clocks` |
-| top clock-gate branch spread, SS | a few tens of ps | 44.6 ps at the tree stage, 42.3 ps routed | `make clock-tree` |
+| clock at partition boundaries | reported | development run: at SS the lanes' registers 15.3 to 18.5 ps and the estimator's 0.9 ps before the top's mean of 400.9 ps; at FF -0.3 to +4.6 ps from the mean of 240.7 ps (third clean run: -12.0 to -15.2 and +2.4 ps at SS, +1.6 to +6.5 ps at FF) | `make boundary-clocks` |
+| top clock-gate branch spread, SS | a few tens of ps | 44.6 ps at the tree stage, 42.3 ps routed; development run 22.9 ps routed | `make clock-tree` |
 | lanes' clock pins, routed | within 5 ps | 151.5 to 154.6 ps at SS, 96.2 to 99.3 ps at FF (3.1 ps apart) | `make clock-tree` |
-| clock nets without registers on M1 to M3 | at most 10 um each | 4.1 um at most, 0 of 163 over | `make clock-tree` |
-| top hold buffers | most of the 2,893 of the second routed top gone | 159 in the tree stage, 319 at global route, 38 in the ECO (516) | tree stage, global route and ECO logs |
+| clock nets without registers on M1 to M3 | at most 10 um each | 4.1 um at most, 0 of 163 over; development run 0 of 168 over | `make clock-tree` |
+| top hold buffers | most of the 2,893 of the second routed top gone | 159 in the tree stage, 319 at global route, 38 in the ECO (516); the development run's ECO 38, and 5 delay buffers of the alignment | tree stage, global route and ECO logs |
 | top global route overflow | 0 | 0 | `make top-grt` |
 | routing | no violation | 0 at every level | detailed route, `signoff run` routing |
 | DRC, LVS | clean | clean at every level (top: 231 of 1,152 windows drawn; 95,190 markers in the 20 rules that stock blocks break too, not judged by the tool) | sign-off runs |
 | static IR drop | 0.75% in a partition, 2.25% at the top, 3% added | lane 0.27%, estimator 0.22%, top 1.65% with each partition loaded with its own run's power; lane and top add to 1.92% | sign-off runs |
 | workload power, typical | reported | lane 43.7 mW, estimator 6.3 mW, whole block 182.6 mW | sign-off runs |
 | SLVT share | at most 32% per level and whole | lane 17.2%, estimator 6.3%, top 17.8%, whole 15.9% | `make cell-mix` |
-| cells | about 122,000 | 190,272 (lane 38,529 x 4, estimator 22,606, top 13,550), taps and fillers left out | `make cell-mix` |
+| cells | about 122,000 | 190,272 (lane 38,529 x 4, estimator 22,606, top 13,550), taps and fillers left out; development run top 13,555, whole 190,277 | `make cell-mix` |
 | scan shift through every chain | every chain | lane 4, estimator 4, top 9 (through the partitions): PASS | `make check-scan` |
 | idle standard-cell power | at most 15% of the workload's | 2.08% (1.42 mW against 68.61 mW, every pin annotated) | `make idle-power` |
 | four-state reset check | no control output unknown, every reset register known | PASS on the RTL and on a netlist of 608 registers; fails on `+skip_apb_reset` and `+skip_core_reset` | `bash tests/xcheck/run.sh` |
@@ -105,15 +119,15 @@ SRAMs' share of the power and IR drop.
 
 ## Open items
 
-- The top's port skew at SS rose from 16.2 to 27.4 ps (the limit is
-  55.6 ps): the west strip's `u_intake_west` registers are clocked 26 ps
-  before the top's mean. Their clock gate hangs behind a repeated wire of
-  245 um through the mid channel. At the tree stage, on estimated wires,
-  the branch sat 1.6 ps before the mean. Routed, the whole tree came 45 ps
-  earlier and this branch 67 ps earlier, so the estimate of that long wire
-  is 22 ps too slow against the rest. One attempt
-  was made (`runs/top_clock_branches.rst`); aligning the strips' branches
-  on global-route parasitics is not built.
+- The top of commit `10e753c` has been signed off only in timing
+  (`signoff run --only timing` on the development run); the fourth clean
+  run at that commit had not finished when this page was written.
+- The tree stage still lines up the far-load branches on an estimate that
+  reads their long lines 13 to 24 ps too slow; the ECO corrects them in
+  steps of one delay buffer (about 22 ps at SS and 13 ps at FF), so a
+  branch can stay up to half a step from the mean. The worst port register
+  is now `u_tbl_port` at FF, 15.8 ps after the mean, where the worst at FF
+  was 10.5 ps (`runs/top_port_skew.rst`).
 - The east lanes' clock pins are still about 3 ps later than the west
   ones, from the unequal routes of the partition tap's net.
 - The top's global route repairs hold on its own parasitics and leaves
@@ -182,7 +196,7 @@ Only a SIGNOFF PASS verdict of `signoff run` counts as signed off.
 | `make` | every level from synthesis to GDS, with the partitions' views |
 | `make -j3 signoff` | everything from a clean checkout to GDS, `signoff run --record` on every level (the partitions while the top is built, the top after them) and the project's own checks; 1 h 53 min in the third clean run |
 | `make handoff` | the hand-off views, read back |
-| `make lane-gds`, `make est-gds`, `make top-gds` | one level to GDS (stages: synth, floorplan, pdn, scan, place, cts, grt, route, final, gds; the top's final stage is its ECO) |
+| `make lane-gds`, `make est-gds`, `make top-gds` | one level to GDS (stages: synth, floorplan, pdn, scan, place, cts, grt, route, final, gds; the top's final stage is its ECO, after `make top-align` has measured its far-load branches) |
 | `make lane-views`, `make est-views` | a partition's abstract and its Liberty at SS, TT and FF, one corner a session |
 | `make lane-report`, `make est-report`, `make top-report` | the routed level's timing in both modes at SS and FF |
 | `make flat-timing`, `make boundary-clocks` | both levels timed flat from every level's netlist and parasitics, and the clock at the partition boundaries |
