@@ -9,7 +9,13 @@ work=build/synth/$level
 
 # DONT_USE_CELLS goes on the command line because the platform's config.mk
 # overwrites it. DFFHQx4 is added because it has no scan twin.
-make -f "$FLOW_HOME/Makefile" \
+# The flow's make runs serially (-j1): under the project's make -j3 it joined
+# the job server, and its rule for 1_2_yosys.v and 1_2_yosys.sdc, two targets
+# of one recipe, started that recipe twice at once for the same level. Both
+# runs wrote build/synth/LEVEL/results, and one read the other's mem.json
+# while it was being written and stopped (JSONDecodeError in mem_dump.py).
+# Yosys still gets NUM_CORES threads.
+make -j1 -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG=flow/synth/$level.mk \
     NUM_CORES="$threads" \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*" \
