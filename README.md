@@ -24,10 +24,16 @@ from 27.4 to 10.2 ps (run record `runs/top_port_skew.rst`). Its figures
 come from a development run (the third clean run's build with the new ECO)
 and from `signoff run --only timing` on it (SIGNOFF PARTIAL, every timing
 group passed); that top has had no full sign-off yet. A fourth clean run,
-`make -j3 signoff` from a clean checkout at `10e753c`, was started and had
+`make -j3 signoff` from a clean checkout, stopped 86 s in at `10e753c`:
+the flow's own make, which the synthesis script calls, started yosys twice
+at once for the estimator under the project's `-j3`, and one run read the
+other's half-written `mem.json`. Every earlier clean run's log shows the
+same double start, which had passed by chance. Commit `af96c7f` runs that
+make serially. The fourth clean run was started again at `af96c7f` and had
 not finished when this page was written. Until it passes, release 1.1
-below is the signed-off design, and main differs from it only in the top's
-ECO (five clock delay buffers more) and the top's committed slow model.
+below is the signed-off design, and main differs from it in the top's ECO
+(five clock delay buffers more), the top's committed slow model and the
+serial synthesis make.
 
 Release 1.1 is signed off at every level. One `make -j3 signoff` from a clean checkout
 with an empty build folder at commit `d90e70c` (the third clean run)
@@ -119,9 +125,10 @@ SRAMs' share of the power and IR drop.
 
 ## Open items
 
-- The top of commit `10e753c` has been signed off only in timing
+- The top with the aligning ECO has been signed off only in timing
   (`signoff run --only timing` on the development run); the fourth clean
-  run at that commit had not finished when this page was written.
+  run at `af96c7f` had not finished when this page was written, and no
+  release run has been made on it.
 - The tree stage still lines up the far-load branches on an estimate that
   reads their long lines 13 to 24 ps too slow; the ECO corrects them in
   steps of one delay buffer (about 22 ps at SS and 13 ps at FF), so a
