@@ -27,7 +27,7 @@ group passed); that top has had no full sign-off yet. A fourth clean run,
 `make -j3 signoff` from a clean checkout, stopped 86 s in at `10e753c`:
 the flow's own make, which the synthesis script calls, started yosys twice
 at once for the estimator under the project's `-j3`, and one run read the
-other's half-written `mem.json`. Every earlier clean run's log shows the
+other's half-written `mem.json`. The second and third clean runs' logs show the
 same double start, which had passed by chance. Commit `af96c7f` runs that
 make serially. The fourth clean run was started again at `af96c7f` and had
 not finished when this page was written. Until it passes, release 1.1
