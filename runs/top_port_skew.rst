@@ -236,5 +236,7 @@ What is still open
   be left up to half a step from the mean.
 - The choice covers the far-load gates only. The other gates' branches, and
   the free registers, stay as the tree stage left them.
+- The alignment and ECO stages ran once on each trajectory, so whether they
+  repeat exactly has not been measured yet.
 - These figures come from a development run and a partial sign-off. The
   fourth clean run at the release commit is recorded in the README.

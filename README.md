@@ -134,7 +134,9 @@ SRAMs' share of the power and IR drop.
   steps of one delay buffer (about 22 ps at SS and 13 ps at FF), so a
   branch can stay up to half a step from the mean. The worst port register
   is now `u_tbl_port` at FF, 15.8 ps after the mean, where the worst at FF
-  was 10.5 ps (`runs/top_port_skew.rst`).
+  was 10.5 ps (`runs/top_port_skew.rst`). The alignment and ECO stages have
+  run once on each of the two trajectories, so their repeatability is not
+  measured yet.
 - The east lanes' clock pins are still about 3 ps later than the west
   ones, from the unequal routes of the partition tap's net.
 - The top's global route repairs hold on its own parasitics and leaves
