@@ -236,7 +236,10 @@ What is still open
   be left up to half a step from the mean.
 - The choice covers the far-load gates only. The other gates' branches, and
   the free registers, stay as the tree stage left them.
-- The alignment and ECO stages ran once on each trajectory, so whether they
-  repeat exactly has not been measured yet.
+- The alignment and ECO stages ran twice on the development build, at the
+  Makefile's thread counts: both alignment files, the final database and the
+  final netlist were identical, and the SPEF's date line differs (the first
+  SPEF was overwritten before the rest of it was compared). From the other
+  machine's placement they ran once.
 - These figures come from a development run and a partial sign-off. The
   fourth clean run at the release commit is recorded in the README.

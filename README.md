@@ -29,8 +29,11 @@ the flow's own make, which the synthesis script calls, started yosys twice
 at once for the estimator under the project's `-j3`, and one run read the
 other's half-written `mem.json`. The second and third clean runs' logs show the
 same double start, which had passed by chance. Commit `af96c7f` runs that
-make serially. The fourth clean run was started again at `af96c7f` and had
-not finished when this page was written. Until it passes, release 1.1
+make serially. The fourth clean run was started again at `af96c7f`. When this
+page was written it had rebuilt the estimator to its views and the lane to
+its global route, and each of those 21 databases, netlists and views was
+byte for byte the third clean run's; it did not run to its end, and is to
+be run again. Until it passes, release 1.1
 below is the signed-off design, and main differs from it in the top's ECO
 (five clock delay buffers more), the top's committed slow model and the
 serial synthesis make.
@@ -127,16 +130,16 @@ SRAMs' share of the power and IR drop.
 
 - The top with the aligning ECO has been signed off only in timing
   (`signoff run --only timing` on the development run); the fourth clean
-  run at `af96c7f` had not finished when this page was written, and no
-  release run has been made on it.
+  run at `af96c7f` did not run to its end, and no release run has been
+  made on it.
 - The tree stage still lines up the far-load branches on an estimate that
   reads their long lines 13 to 24 ps too slow; the ECO corrects them in
   steps of one delay buffer (about 22 ps at SS and 13 ps at FF), so a
   branch can stay up to half a step from the mean. The worst port register
   is now `u_tbl_port` at FF, 15.8 ps after the mean, where the worst at FF
-  was 10.5 ps (`runs/top_port_skew.rst`). The alignment and ECO stages have
-  run once on each of the two trajectories, so their repeatability is not
-  measured yet.
+  was 10.5 ps (`runs/top_port_skew.rst`). Run twice on the development build,
+  the alignment and ECO stages gave identical alignment files, final
+  database and netlist.
 - The east lanes' clock pins are still about 3 ps later than the west
   ones, from the unequal routes of the partition tap's net.
 - The top's global route repairs hold on its own parasitics and leaves
