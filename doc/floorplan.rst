@@ -322,9 +322,9 @@ far-load branches on the routed top's extracted parasitics:
 ``flow/nre_top/align.tcl`` measures each far-load gate's registers at SS and
 FF with and without a delay buffer, and the ECO gives each gate the count of
 buffers (0 to 2) that keeps them all closest to the mean at both corners. In
-the development run (commit ``c591e54``) it inserted five, the port skew fell
-to 10.2 ps at SS and 15.8 ps at FF, and the branches spread by 22.9 ps at SS
-(run record "Top port skew: far-load branches aligned on extracted
+the fourth clean run (commit ``f85092e``, release 1.2) it inserted five, the
+port skew fell to 10.2 ps at SS and 15.8 ps at FF, and the branches spread
+by 22.9 ps at SS (run record "Top port skew: far-load branches aligned on extracted
 parasitics").
 
 Routing

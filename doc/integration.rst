@@ -9,8 +9,8 @@ the LDPC decoder and the final branch-metric table to the soft detector. The
 ports, registers and exact outcomes at the ports are given in :doc:`interface`,
 and the place and timing of every pin in :doc:`pin_plan`.
 
-Figures on this page come from the third clean run (``make signoff`` from
-a clean checkout at commit ``d90e70c``, release 1.1) unless a row names
+Figures on this page come from the fourth clean run (``make signoff`` from
+a clean checkout at commit ``f85092e``, release 1.2) unless a row names
 another run.
 
 Clocks
@@ -42,8 +42,7 @@ Each clock enters on the north edge and reaches the block's registers after
 the insertion delay below, measured on the routed block. Every port budget
 counts from the top's register whose clock arrival is nearest the mean over
 all of the top's registers (400.9 ps for ``clk`` and 66.4 ps for
-``apb_clk`` at SS, in the development run of the top's far-load alignment,
-commit ``c591e54``). Integration must therefore clock the neighbours'
+``apb_clk`` at SS). Integration must therefore clock the neighbours'
 registers to match the block's port registers. A neighbour clocked at the
 block's clock port would run about 400 ps ahead of them at SS, which the
 block's outputs would lose from their budgets and its inputs would have to
@@ -75,7 +74,7 @@ hold for.
 
 These figures take each register midway between its early and late arrival,
 and they are generated into :doc:`budgets` by ``scripts/port_budgets.tcl``,
-from the same development run.
+from the same run.
 
 Port budgets
 ------------
@@ -246,9 +245,9 @@ In scan shift, ``scan_mode`` and ``scan_en`` are high and both clocks run at
      - 79
 
 The lengths add the chains that the scan stage of each level stitched in
-the third clean run (``scan_chains.txt`` of each level). Loading the longest chain takes
+the fourth clean run (``scan_chains.txt`` of each level). Loading the longest chain takes
 3,624 cycles, 36.2 us at 100 MHz. ``make check-scan`` shifts a pattern through
-every chain of the routed top and partitions, and it passed in the third
+every chain of the routed top and partitions, and it passed in the fourth
 clean run.
 
 Power
@@ -271,22 +270,22 @@ inside each partition. The drop above M9 is the SoC's.
      - run
    * - static IR drop, top / lane / estimator
      - 1.65% / 0.27% / 0.22% (limits 2.25%, 0.75%, 0.75%)
-     - sign-off of each level in the third clean run, the top with each
+     - sign-off of each level in the fourth clean run, the top with each
        partition loaded with its own run's power
    * - power on the sustained workload, TT, lane / estimator
      - 43.7 mW / 6.3 mW
-     - sign-off of the partitions in the third clean run (bench
+     - sign-off of the partitions in the fourth clean run (bench
        ``test=workload``)
    * - power on the sustained workload, TT, whole block
      - 183 mW
-     - sign-off of the top in the third clean run (the power its drop analysis
+     - sign-off of the top in the fourth clean run (the power its drop analysis
        carries)
    * - standard-cell power, workload / idle, TT
-     - 68.6 mW / 1.42 mW (2.08%)
-     - ``make idle-power`` in the third clean run
+     - 68.6 mW / 1.44 mW (2.10%)
+     - ``make idle-power`` in the fourth clean run
    * - whole block idle, TT
      - 4.0 mW, of which 2.6 mW in the SRAMs' typical views
-     - ``make idle-power`` in the third clean run
+     - ``make idle-power`` in the fourth clean run
 
 Idle means both clocks running, no sector loaded and the partitions' clock
 gates closed, which is how the block spends almost all of its time. SRAM

@@ -1,11 +1,9 @@
 Results for integration
 =======================
 
-The figures below come from the third clean run, one ``make signoff`` from
-a clean checkout with an empty build folder at commit ``d90e70c`` (release
-1.1), unless a section names another run. The development run of the top's
-far-load alignment (commit ``c591e54``) gave the same flat timing, except
-+256.9 ps for setup at FF in functional mode. Flat timing
+The figures below come from the fourth clean run, one ``make signoff`` from
+a clean checkout with an empty build folder at commit ``f85092e`` (release
+1.2), unless a section names another run. Flat timing
 reads every level's final netlist and SPEF in one OpenSTA session a mode and
 corner (``make flat-timing``, ``scripts/flat_timing.tcl``), with the sign-off's
 5% derates and uncertainties, so the partitions' insides and the top's wires
@@ -25,12 +23,12 @@ Flat timing
    * - func, SS
      - +17.0 ps
      - +24.8 ps
-     - +242.9 ps
+     - +243.3 ps
      - +43.5 ps
    * - func, FF
-     - +256.6 ps
+     - +256.9 ps
      - +5.9 ps
-     - +386.5 ps
+     - +386.7 ps
      - +8.5 ps
    * - shift, SS
      - +821.9 ps
@@ -57,10 +55,7 @@ Clock at the partition boundaries
 ---------------------------------
 
 Latency from the ``clk`` port, midway between early and late arrival
-(``make boundary-clocks``), from the development run of the top's far-load
-alignment (run record "Top port skew: far-load branches aligned on
-extracted parasitics": the third clean run's build with the top's ECO of
-commit ``c591e54``).
+(``make boundary-clocks``).
 
 .. list-table::
    :header-rows: 1
@@ -96,10 +91,10 @@ purpose, which costs their inputs no hold buffers. The four lanes are
 clocked within 3.2 ps of each other at both corners, the east ones (1
 and 3) the later. Their clk pins each hang on a buffer that the partition
 tap drives, so the tap's net stays on the clock layers (run record "Top
-clock branches on the clock layers"). The partitions' own registers are
-those of the third clean run; the top's mean is 3.3 ps later at SS and
-2.0 ps later at FF than there (397.6 and 238.7 ps), since the ECO delays
-five far-load branches of the top.
+clock branches on the clock layers"). The partitions' databases are
+those of release 1.1; the top's mean is 3.3 ps later at SS and 2.0 ps
+later at FF than in release 1.1 (397.6 and 238.7 ps), since the top's ECO
+now delays five far-load branches.
 
 Idle power
 ----------
@@ -109,7 +104,7 @@ the whole block (``make idle-power``, ``tests/power``). The ``test=workload``
 run gives the workload window. The ``test=idle`` run gives the idle window:
 after reset it programs the settings and the table over APB and then waits
 4,000 cycles with the clocks running and no sector.
-Every pin is annotated in both (680,124 of 680,124).
+Every pin is annotated in both (680,134 of 680,134).
 
 .. list-table::
    :header-rows: 1
@@ -120,14 +115,14 @@ Every pin is annotated in both (680,124 of 680,124).
      - SRAMs
    * - workload
      - 1,612 to 43,505 ns
-     - 68.61 mW
+     - 68.63 mW
      - 51.01 mW
    * - idle, after reset with the clocks running
      - 1,494 to 5,938 ns
-     - 1.42 mW
+     - 1.44 mW
      - 2.58 mW
 
-Idle standard-cell power is 2.08% of the workload's, against a target of at
+Idle standard-cell power is 2.10% of the workload's, against a target of at
 most 15%, because the clock gates at each partition's entry and in the
 top's blocks stop their trees while there is no sector. The SRAM power rests
 on the kit's typical-only SRAM view and is an estimate.

@@ -46,3 +46,4 @@ top_clock_branches,2026-12-24,nre_top,final,,,,0,0,,,652623c,from the other mach
 release_1_1,2026-12-24,nre_top,final,0.0524,0.0,0.0120,0,0,2267.3,13550,d90e70c,third clean make signoff: SIGNOFF PASS lane 27 estimator 26 top 30; all project checks PASS incl. clock-tree; 1 h 53 min; release runs PASS lane 28 estimator 27 top 31; port skew 27.4 ps SS (was 16.2)
 top_port_skew,2026-12-24,nre_top,final,0.0564,0.0,0.0120,0,0,,13555,c591e54,development run (third clean run's build with the new ECO): far-load alignment inserted 5 delay buffers; port skew 10.2 ps SS / 13.5 TT / 15.8 FF (was 27.4 / 13.1 / 10.5); branch spread 22.9 ps SS routed (was 42.3); signoff --only timing PARTIAL with every timing group passed
 top_port_skew,2026-12-24,nre_top,final,0.0740,0.0,0.0120,0,0,,,c591e54,from the other machine's placement: 4 delay buffers; port skew 15.4 ps SS / 9.6 FF; branch spread 29.0 ps SS (was 44.1); signoff --only timing PARTIAL with every timing group passed
+release_1_2,2026-12-24,nre_top,final,0.0564,0.0,0.0120,0,0,2268.2,13555,f85092e,fourth clean make signoff: SIGNOFF PASS lane 27 estimator 26 top 30; all project checks PASS incl. clock-tree; 2 h 5 min; release runs PASS lane 28 estimator 27 top 31; port skew 10.2/13.5/15.8 ps SS/TT/FF; partitions and top to detailed route identical to third clean run, top final identical to development run

@@ -44,7 +44,7 @@ nre_top,bench_pass_cycles,10550
 nre_top,bench_turnaround_cycles,76
 nre_top,bench_workload_from_ns,1612
 nre_top,bench_workload_to_ns,43505
-nre_top,cell_area_um2,2267.34
+nre_top,cell_area_um2,2268.21
 nre_top,core_area_um2,112907
 nre_top,die_area_um2,114452
 nre_top,excepted_endpoints,316
@@ -52,8 +52,8 @@ nre_top,exceptions,8
 nre_top,hold_slack_ns,0.012017
 nre_top,max_delays_ns,1.111
 nre_top,period_ns,1.111
-nre_top,power_mw,182.646
-nre_top,setup_slack_ns,0.052408
+nre_top,power_mw,182.666
+nre_top,setup_slack_ns,0.056445
 nre_top,synth_cells,11616
 nre_top,timed_endpoints,15010
-nre_top,wire_length_um,171172
+nre_top,wire_length_um,171177

@@ -242,4 +242,7 @@ What is still open
   SPEF was overwritten before the rest of it was compared). From the other
   machine's placement they ran once.
 - These figures come from a development run and a partial sign-off. The
-  fourth clean run at the release commit is recorded in the README.
+  fourth clean run (``make signoff`` from a clean checkout at commit
+  ``f85092e``) rebuilt the same alignment files, final database and final
+  netlist byte for byte, and its full sign-off and release runs passed with
+  the same timing figures (run record "Release 1.2").

@@ -13,48 +13,41 @@ partitions with five SRAMs each, one estimator partition and a top.
 ![The routed top: four lanes with five SRAMs each, the estimator at the centre south, the control block's cells above it, the west and east strips, and the repeaters in the mid channel between the lanes](doc/images/nre_top_layout.png)
 
 The picture is drawn by `scripts/top_picture.py`
-(`make top-picture`), from the third clean run's databases (commit `d90e70c`).
+(`make top-picture`), from the fourth clean run's databases (commit `f85092e`).
 
 ## Status
 
-Commit `10e753c` on main changes the top's final stage: its ECO now lines up
-the strips' far-load clock branches on the routed top's extracted
-parasitics (`flow/nre_top/align.tcl`), which takes the top's port skew at SS
-from 27.4 to 10.2 ps (run record `runs/top_port_skew.rst`). Its figures
-come from a development run (the third clean run's build with the new ECO)
-and from `signoff run --only timing` on it (SIGNOFF PARTIAL, every timing
-group passed); that top has had no full sign-off yet. A fourth clean run,
-`make -j3 signoff` from a clean checkout, stopped 86 s in at `10e753c`:
-the flow's own make, which the synthesis script calls, started yosys twice
-at once for the estimator under the project's `-j3`, and one run read the
-other's half-written `mem.json`. The second and third clean runs' logs show the
-same double start, which had passed by chance. Commit `af96c7f` runs that
-make serially. The fourth clean run was started again at `af96c7f`. When this
-page was written it had rebuilt the estimator to its views and the lane to
-its global route, and each of those 21 databases, netlists and views was
-byte for byte the third clean run's; it did not run to its end, and is to
-be run again. Until it passes, release 1.1
-below is the signed-off design, and main differs from it in the top's ECO
-(five clock delay buffers more), the top's committed slow model and the
-serial synthesis make.
-
-Release 1.1 is signed off at every level. One `make -j3 signoff` from a clean checkout
-with an empty build folder at commit `d90e70c` (the third clean run)
-rebuilt every level to GDS and gave **SIGNOFF PASS** for the lane (27
-checks passed), the estimator (26) and the top (30), each with
+Release 1.2 is signed off at every level. One `make -j3 signoff` from a
+clean checkout with an empty build folder at commit `f85092e` (the fourth
+clean run) rebuilt every level to GDS and gave **SIGNOFF PASS** for the lane
+(27 checks passed), the estimator (26) and the top (30), each with
 `--record`, and every one of the project's own checks passed in the same
 run: flat timing, boundary clocks, the top's clock tree by branch and by
 layer, idle power, cell mix, scan shift through every chain and the
-four-state reset check. The command ended after 1 h 53 min with no error,
+four-state reset check. The command ended after 2 h 5 min (7,477 s) with no error,
 every step's status file at 0, and `signoff/pending` is empty. What is
 still open is listed below. The DRC deck at the top ran on 231 of the die's
 1,152 windows, as the sign-off tool draws them.
 
-**Release 1.1** is commit `d90e70c`. Its release runs (`signoff run
---release`) passed on the third clean run's databases: lane 28 checks,
-estimator 27, top 31 (`runs/release_1.1.rst`). **Release 1.0** is commit
-`b74ab56` (`runs/release_1.0.rst`). The repository holds no release tags;
-each release is named by its commit.
+**Release 1.2** is commit `f85092e`. Its release runs (`signoff run
+--release`) passed on the fourth clean run's databases: lane 28 checks,
+estimator 27, top 31 (`runs/release_1.2.rst`), and `make handoff` passed on
+the same databases. **Release 1.1** is commit `d90e70c`
+(`runs/release_1.1.rst`) and **release 1.0** is commit `b74ab56`
+(`runs/release_1.0.rst`). The repository holds no release tags; each
+release is named by its commit.
+
+Since release 1.1 the top's final stage lines up the strips' far-load clock
+branches on the routed top's extracted parasitics before its ECO
+(`flow/nre_top/align.tcl`, five clock delay buffers), which took the top's
+port skew from 27.4 to 15.8 ps (10.2 ps at SS) against the limit of 55.6 ps
+(`runs/top_port_skew.rst`), and the flow's synthesis make runs serially,
+since under the project's `-j3` it had started yosys twice at once for one
+level. Every partition database, netlist and view of the fourth clean run,
+and the top's databases up to detailed route, are byte for byte those of
+the third clean run; the top's alignment files, final database and final
+netlist are byte for byte those of the development run of
+`runs/top_port_skew.rst`. Their SPEF files differ only in the date line.
 
 The top's clock tree and mid channel were rebuilt at their causes
 (`runs/top_clock_channel.rst`): the clock gates' branches spread by tens of
@@ -76,11 +69,10 @@ assertions only after the first reset, because they fired in gate-level
 simulation before the lane's registered reset had acted. It is
 simulation-only, and the synthesized netlist did not change.
 
-Figures come from the third clean run at commit `d90e70c`, unless a row
-names another run; "development run" is the run of `runs/top_port_skew.rst`
-at commit `c591e54`. Sign-off figures are recorded in `runs/signoff.csv`.
-Records: `runs/top_port_skew.rst` (the far-load branches aligned in the
-ECO), `runs/release_1.1.rst`, `runs/top_clock_branches.rst` (the top's
+Figures come from the fourth clean run at commit `f85092e`, unless a row
+names another run. Sign-off figures are recorded in `runs/signoff.csv`.
+Records: `runs/release_1.2.rst`, `runs/top_port_skew.rst` (the far-load
+branches aligned in the ECO), `runs/release_1.1.rst`, `runs/top_clock_branches.rst` (the top's
 clock branches on the clock layers), `runs/top_hold_buffers.rst` (the top's hold buffers),
 `runs/top_clock_channel.rst` (the top's clock tree and mid channel),
 `runs/xcheck_reset_faults.rst`,
@@ -93,30 +85,30 @@ clock branches on the clock layers), `runs/top_hold_buffers.rst` (the top's hold
 | bench on the RTL | every run passes | 12 of 12 | `signoff run`, every level |
 | coverage, lines and branches | 90% | 99.8% and 99.7% | `signoff run --only coverage` on the top (in CI) |
 | mutants, all / control | 26 of 30 / 14 of 20 | lane 26 / 19, estimator 28 / 17, top 29 / 18 | `signoff run`, every level; the top's in `make ci` |
-| lane sign-off | PASS | PASS (27 passed); release run PASS (28) | third clean run; release 1.1 |
-| estimator sign-off | PASS | PASS (26 passed); release run PASS (27) | third clean run; release 1.1 |
-| top sign-off | PASS | PASS (30 passed, `rebuilt` included); release run PASS (31) | third clean run; release 1.1 |
+| lane sign-off | PASS | PASS (27 passed); release run PASS (28) | fourth clean run; release 1.2 |
+| estimator sign-off | PASS | PASS (26 passed); release run PASS (27) | fourth clean run; release 1.2 |
+| top sign-off | PASS | PASS (30 passed, `rebuilt` included); release run PASS (31) | fourth clean run; release 1.2 |
 | lane setup / hold, worst mode and corner | 0 | +17.0 ps / +5.9 ps | lane sign-off |
 | estimator setup / hold | 0 | +25.6 ps / +5.8 ps | estimator sign-off |
-| top setup / hold, own registers, partitions by their views | 0 | setup +52.4 ps (`dec_valid` at SS), hold +12.0 ps (FF), both modes at SS, TT and FF; development run +56.4 ps and +12.0 ps | top sign-off; development run `--only timing` |
-| top port skew, clk | 55.6 ps | development run: 10.2 ps at SS, 13.5 ps at TT, 15.8 ps at FF (`u_tbl_port`, late); third clean run 27.4 ps at SS (`u_intake_west`, early), 10.5 ps at FF | development run `--only timing`; top sign-off |
+| top setup / hold, own registers, partitions by their views | 0 | setup +56.4 ps (`dec_valid` at SS), hold +12.0 ps (FF), both modes at SS, TT and FF | top sign-off |
+| top port skew, clk | 55.6 ps | 15.8 ps: 10.2 ps at SS, 13.5 ps at TT, 15.8 ps at FF (`u_tbl_port`, late); release 1.1 27.4 ps at SS (`u_intake_west`, early) | top sign-off |
 | slew | 320 ps | worst 308.1 ps at SS (`_12219_/Y`), no pin over | top sign-off |
-| core clock, flat across both levels | met | SS setup +17.0 ps, hold +24.8 ps; FF setup +256.6 ps, hold +5.9 ps (inside a lane); development run the same, FF setup +256.9 ps | `make flat-timing` |
+| core clock, flat across both levels | met | SS setup +17.0 ps, hold +24.8 ps; FF setup +256.9 ps, hold +5.9 ps (inside a lane) | `make flat-timing` |
 | shift mode, flat | met | setup +821.9 ps, hold +12.6 ps (FF) | `make flat-timing` |
-| clock at partition boundaries | reported | development run: at SS the lanes' registers 15.3 to 18.5 ps and the estimator's 0.9 ps before the top's mean of 400.9 ps; at FF -0.3 to +4.6 ps from the mean of 240.7 ps (third clean run: -12.0 to -15.2 and +2.4 ps at SS, +1.6 to +6.5 ps at FF) | `make boundary-clocks` |
-| top clock-gate branch spread, SS | a few tens of ps | 44.6 ps at the tree stage, 42.3 ps routed; development run 22.9 ps routed | `make clock-tree` |
+| clock at partition boundaries | reported | at SS the lanes' registers 15.3 to 18.5 ps and the estimator's 0.9 ps before the top's mean of 400.9 ps; at FF -0.3 to +4.6 ps from the mean of 240.7 ps | `make boundary-clocks` |
+| top clock-gate branch spread, SS | a few tens of ps | 44.6 ps at the tree stage, 22.9 ps routed (42.3 ps in release 1.1) | `make clock-tree` |
 | lanes' clock pins, routed | within 5 ps | 151.5 to 154.6 ps at SS, 96.2 to 99.3 ps at FF (3.1 ps apart) | `make clock-tree` |
-| clock nets without registers on M1 to M3 | at most 10 um each | 4.1 um at most, 0 of 163 over; development run 0 of 168 over | `make clock-tree` |
-| top hold buffers | most of the 2,893 of the second routed top gone | 159 in the tree stage, 319 at global route, 38 in the ECO (516); the development run's ECO 38, and 5 delay buffers of the alignment | tree stage, global route and ECO logs |
+| clock nets without registers on M1 to M3 | at most 10 um each | 4.1 um at most, 0 of 168 over | `make clock-tree` |
+| top hold buffers | most of the 2,893 of the second routed top gone | 159 in the tree stage, 319 at global route, 38 in the ECO (516), and 5 clock delay buffers of the alignment | tree stage, global route and ECO logs |
 | top global route overflow | 0 | 0 | `make top-grt` |
 | routing | no violation | 0 at every level | detailed route, `signoff run` routing |
 | DRC, LVS | clean | clean at every level (top: 231 of 1,152 windows drawn; 95,190 markers in the 20 rules that stock blocks break too, not judged by the tool) | sign-off runs |
 | static IR drop | 0.75% in a partition, 2.25% at the top, 3% added | lane 0.27%, estimator 0.22%, top 1.65% with each partition loaded with its own run's power; lane and top add to 1.92% | sign-off runs |
-| workload power, typical | reported | lane 43.7 mW, estimator 6.3 mW, whole block 182.6 mW | sign-off runs |
+| workload power, typical | reported | lane 43.7 mW, estimator 6.3 mW, whole block 182.7 mW | sign-off runs |
 | SLVT share | at most 32% per level and whole | lane 17.2%, estimator 6.3%, top 17.8%, whole 15.9% | `make cell-mix` |
-| cells | about 122,000 | 190,272 (lane 38,529 x 4, estimator 22,606, top 13,550), taps and fillers left out; development run top 13,555, whole 190,277 | `make cell-mix` |
+| cells | about 122,000 | 190,277 (lane 38,529 x 4, estimator 22,606, top 13,555), taps and fillers left out | `make cell-mix` |
 | scan shift through every chain | every chain | lane 4, estimator 4, top 9 (through the partitions): PASS | `make check-scan` |
-| idle standard-cell power | at most 15% of the workload's | 2.08% (1.42 mW against 68.61 mW, every pin annotated) | `make idle-power` |
+| idle standard-cell power | at most 15% of the workload's | 2.10% (1.44 mW against 68.63 mW, every pin annotated) | `make idle-power` |
 | four-state reset check | no control output unknown, every reset register known | PASS on the RTL and on a netlist of 608 registers; fails on `+skip_apb_reset` and `+skip_core_reset` | `bash tests/xcheck/run.sh` |
 | die, 2:1 | 2:1, at most 114,500 um2 | 478.44 x 239.22 um (114,451 um2) | `make top-floorplan` |
 
@@ -128,18 +120,12 @@ SRAMs' share of the power and IR drop.
 
 ## Open items
 
-- The top with the aligning ECO has been signed off only in timing
-  (`signoff run --only timing` on the development run); the fourth clean
-  run at `af96c7f` did not run to its end, and no release run has been
-  made on it.
 - The tree stage still lines up the far-load branches on an estimate that
   reads their long lines 13 to 24 ps too slow; the ECO corrects them in
   steps of one delay buffer (about 22 ps at SS and 13 ps at FF), so a
   branch can stay up to half a step from the mean. The worst port register
   is now `u_tbl_port` at FF, 15.8 ps after the mean, where the worst at FF
-  was 10.5 ps (`runs/top_port_skew.rst`). Run twice on the development build,
-  the alignment and ECO stages gave identical alignment files, final
-  database and netlist.
+  was 10.5 ps in release 1.1 (`runs/top_port_skew.rst`).
 - The east lanes' clock pins are still about 3 ps later than the west
   ones, from the unequal routes of the partition tap's net.
 - The top's global route repairs hold on its own parasitics and leaves
@@ -159,7 +145,7 @@ SRAMs' share of the power and IR drop.
   run; its other weaknesses are listed in `runs/xcheck_reset_faults.rst`.
 - The DRC deck at the top runs on the windows that the sign-off tool draws,
   not the whole die.
-- Cells are 190,272 against a plan of 122,000 (Design review, R17).
+- Cells are 190,277 against a plan of 122,000 (Design review, R17).
 
 ## Hand-off
 
@@ -206,7 +192,7 @@ Only a SIGNOFF PASS verdict of `signoff run` counts as signed off.
 |---|---|
 | `make -j3 ci` | the test command that CI runs: model tests, SRAM model test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane through placement with its early sign-off and floorplan check, and early sign-off of the estimator on its netlist; 8.3 minutes in a clean clone with an empty HOME at commit `1cf0d27` |
 | `make` | every level from synthesis to GDS, with the partitions' views |
-| `make -j3 signoff` | everything from a clean checkout to GDS, `signoff run --record` on every level (the partitions while the top is built, the top after them) and the project's own checks; 1 h 53 min in the third clean run |
+| `make -j3 signoff` | everything from a clean checkout to GDS, `signoff run --record` on every level (the partitions while the top is built, the top after them) and the project's own checks; 1 h 53 min in the third clean run, 2 h 5 min in the fourth with the release runs beside it |
 | `make handoff` | the hand-off views, read back |
 | `make lane-gds`, `make est-gds`, `make top-gds` | one level to GDS (stages: synth, floorplan, pdn, scan, place, cts, grt, route, final, gds; the top's final stage is its ECO, after `make top-align` has measured its far-load branches) |
 | `make lane-views`, `make est-views` | a partition's abstract and its Liberty at SS, TT and FF, one corner a session |
@@ -227,6 +213,7 @@ while it ran OpenROAD's mirroring pass (3,541 to 3,544 cells mirrored in five
 runs from one scan database, which then gave different trees); the pass is
 left out. Since then four runs of the top's placement and tree stage, and
 two of every later top stage, gave identical databases, and the partitions'
-databases of the second and third clean runs and of another machine's run
-are identical too. `SIGNOFF_JOBS` sets the sign-off
+databases of the second, third and fourth clean runs and of another
+machine's run are identical too, as are the top's databases of the third
+and fourth clean runs up to detailed route. `SIGNOFF_JOBS` sets the sign-off
 command's cores and changes no layout.
