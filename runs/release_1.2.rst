@@ -21,7 +21,9 @@ The top's run includes ``rebuilt``, which compared the committed abstract
 and slow model (``handoff/nre_top.lef``, ``handoff/nre_top_SS.lib``) with
 those that ``make handoff`` built from the same databases inside
 ``make signoff``; it passed with the files as committed at ``f85092e``.
-``make handoff`` read back its 48 files and passed. The top's DRC deck ran
+``make handoff`` read back its 48 files and passed inside ``make signoff``,
+and once more on the same databases after the release runs; the top's
+abstract and slow model it built are byte for byte the committed ones. The top's DRC deck ran
 on the 231 of the die's 1,152 windows that the sign-off tool draws, not on
 the whole die.
 
