@@ -87,9 +87,9 @@ Latency from the ``clk`` port, midway between early and late arrival
      - +4.6 ps
 
 Each lane's SRAMs are clocked about 80 ps ahead of its flip-flops on
-purpose, which costs their inputs no hold buffers. The four lanes are
-clocked within 3.2 ps of each other at both corners, the east ones (1
-and 3) the later. Their clk pins each hang on a buffer that the partition
+purpose, which costs their inputs no hold buffers. The four lanes'
+registers are clocked within 3.3 ps of each other at SS and 3.2 ps at FF,
+the east ones (1 and 3) the later. Their clk pins each hang on a buffer that the partition
 tap drives, so the tap's net stays on the clock layers (run record "Top
 clock branches on the clock layers"). The partitions' databases are
 those of release 1.1; the top's mean is 3.3 ps later at SS and 2.0 ps

@@ -60,7 +60,7 @@ drives no register now has a non-default rule, which the global router
 assigns layers to first, and a trunk can no longer fall to M2 where the
 lanes' buses fill the clock layers. A clean checkout had stopped at global
 route on such a trunk. The lanes' clock pins each hang on a buffer of their
-own and are clocked within 3.2 ps of each other.
+own and are clocked within 3.1 ps of each other at SS and at FF.
 
 **RTL freeze:** the RTL and testbench were frozen at commit `0e45403`. A
 later RTL change needs a reason from a report, a review or a failing test,
