@@ -30,7 +30,7 @@ LANE_RTL = rtl/nre_pkg.sv $(sort $(wildcard rtl/nre_lane*.sv)) \
            rtl/nre_sram_256x128.sv rtl/nre_sram_256x64.sv rtl/nre_clock_gate.sv
 EST_RTL  = rtl/nre_pkg.sv $(sort $(wildcard rtl/nre_estimator*.sv)) rtl/nre_clock_gate.sv
 TOP_RTL  = $(sort $(wildcard rtl/*.sv))
-SYNTH    = flow/synth/synth.sh flow/synth/common.mk
+SYNTH    = flow/synth/synth.sh flow/synth/common.mk flow/synth/synth.tcl flow/synth/abc_target.script
 
 .PHONY: lane-synth est-synth top-synth
 lane-synth:

@@ -193,3 +193,142 @@ spare. The ORFS speed script that ``flow/synth/common.mk`` used
 rebalance every cone for the least delay whatever its slack, which duplicates
 logic and takes the adders' prefix trees apart, so the lane's cell count
 follows the mapping more than the form of the RTL.
+
+Mapping to the clock period
+---------------------------
+
+Yosys's own ABC script for a Liberty library with a clock target maps with
+``&nf`` to the target and then recovers area on every path with slack. The
+partitions now use it (``flow/synth/abc_target.script``, run by
+``flow/synth/synth.tcl`` in place of the ORFS synthesis script, whose steps
+it keeps up to mapping). The top still uses the ORFS script. The RTL is the
+release's. Placement figures are from ``make lane-place est-place`` on a
+development build at ``839529e`` with the new mapping, which has scan flops,
+the clock gate, OCV and the uncertainties of every sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane, release 1.2
+     - lane, target mapping
+     - estimator, release 1.2
+     - estimator, target mapping
+   * - synthesized cells
+     - 38,751
+     - 34,550
+     - 22,764
+     - 19,354
+   * - synthesized cell area (um2)
+     - 4,809.9
+     - 4,364.8
+     - 3,011.6
+     - 2,686.8
+   * - branch metric cells
+     - 23,236
+     - 19,408
+     -
+     -
+   * - outline (um)
+     - 177.984 x 112.320
+     - 169.344 x 112.320
+     - 50.112 x 112.320
+     - 44.928 x 112.320
+   * - placed cells
+     - 37,941
+     - 34,243
+     - 22,167
+     - 19,021
+   * - placed cell area (um2)
+     - 5,194.9
+     - 4,775.2
+     - 3,269.3
+     - 2,956.5
+   * - setup at placement, SS (ps)
+     - -5.1
+     - +11.9
+     - +20.9
+     - -4.6
+   * - hold at placement (ps)
+     - +25.7
+     - +26.0
+     - +35.6
+     - +36.4
+   * - SLVT share at placement
+     - 17.4%
+     - 21.0%
+     - 6.4%
+     - 12.2%
+
+Synthesis of a partition now takes about 37 s instead of 95 s.
+
+Other attempts
+--------------
+
+The settings and RTL forms below were synthesized in a scratch folder with
+the release RTL unless named, each through the same ORFS synthesis with one
+change. None of them was placed. Cell counts are of the whole lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - lane cells
+     - result
+   * - none (ORFS speed script)
+     - 38,751
+     - the release netlist, reproduced
+   * - ``synth -booth`` (radix-4 Booth for every multiplier)
+     - 45,411
+     - worse
+   * - ``synth -arith_tree`` (carry-save trees)
+     - 39,798
+     - worse
+   * - ``synth -booth -arith_tree``
+     - 45,867
+     - worse
+   * - ORFS area script (``ABC_AREA``)
+     - 40,715
+     - worse
+   * - branch metrics kept apart and mapped with ``map -a``, the rest flat
+     - 36,325
+     - the branch metrics fell to 19,624 but the add-compare-select rose
+       from 5,693 to 7,283, since ABC saw it without its neighbours
+   * - branch metrics with one 16 by 12 product (speed script)
+     - 36,212
+     - placed at 35,647 cells, but the formal proof against the release
+       unit did not finish (below)
+   * - the same unit with the target mapping
+     - 34,651
+     - no gain over the release RTL with the same mapping
+   * - branch metrics with the release's arithmetic a stage later, 272
+       fewer flops (speed script)
+     - 38,451
+     - proven equal, but placement began 175 ps short at SS
+   * - kit adder map (FAx1, HAxp5) on one pattern's product
+     - 1,448 against 1,197
+     - worse, since every FAx1 output needs an inverter
+
+The one-product branch metric unit matched the release unit over 300,000
+random cycles in Icarus. Its equivalence was run as a four-cycle unrolled
+miter in ABC (``iprove``) and through SBY with yices, z3 and PDR. None
+finished within 15 to 50 minutes, because the two units add the same 192
+partial products in different orders, which SAT solvers cannot match up.
+With the 12 invvar bits fixed, single cases took 10 to 70 s each, so a proof
+by cases would take days. The retimed unit, which keeps the release's
+arithmetic, was proven equal from the third cycle on in 25 s by the same
+unrolled miter, and the miter failed on a copy with logvar shifted one more
+bit. Neither unit is in the design: the target mapping gave the lane more
+than either, and the RTL stays as it was frozen.
+
+What limits the lane
+--------------------
+
+At 34,243 placed cells the lane is still 4,243 above the aim of 30,000. Its
+branch metrics hold 19,408 cells, 1,213 a pattern, against a hand count of
+about 950 for their arithmetic. The other units were left as they were.
+Three well-founded attempts missed the aim: mapping settings (Booth, carry-save
+trees, area scripts, per-unit mapping), the branch metric restructured in two
+ways, and the target mapping that was kept. The kit's don't-use list leaves
+out every cell smaller than x1 (the xp cells), which holds most of the
+inverting complex gates; it was not changed.

@@ -47,3 +47,7 @@ release_1_1,2026-12-24,nre_top,final,0.0524,0.0,0.0120,0,0,2267.3,13550,d90e70c,
 top_port_skew,2026-12-24,nre_top,final,0.0564,0.0,0.0120,0,0,,13555,c591e54,development run (third clean run's build with the new ECO): far-load alignment inserted 5 delay buffers; port skew 10.2 ps SS / 13.5 TT / 15.8 FF (was 27.4 / 13.1 / 10.5); branch spread 22.9 ps SS routed (was 42.3); signoff --only timing PARTIAL with every timing group passed
 top_port_skew,2026-12-24,nre_top,final,0.0740,0.0,0.0120,0,0,,,c591e54,from the other machine's placement: 4 delay buffers; port skew 15.4 ps SS / 9.6 FF; branch spread 29.0 ps SS (was 44.1); signoff --only timing PARTIAL with every timing group passed
 release_1_2,2026-12-24,nre_top,final,0.0564,0.0,0.0120,0,0,2268.2,13555,f85092e,fourth clean make signoff: SIGNOFF PASS lane 27 estimator 26 top 30; all project checks PASS incl. clock-tree; 2 h 5 min; release runs PASS lane 28 estimator 27 top 31; port skew 10.2/13.5/15.8 ps SS/TT/FF; partitions and top to detailed route identical to third clean run, top final identical to development run
+partition_area,2026-12-24,nre_lane,synth,,,,,,4364.8,34550,839529e,ABC mapped to the clock period (flow/synth/abc_target.script); release 1.2 had 38751
+partition_area,2026-12-24,nre_estimator,synth,,,,,,2686.8,19354,839529e,ABC mapped to the clock period; release 1.2 had 22764
+partition_area,2026-12-24,nre_lane,place,0.0119,0.0,0.0260,,,4775.2,34243,839529e,outline 169.344 x 112.320 um; release 1.2 placed 37941 cells at -5.1 ps
+partition_area,2026-12-24,nre_estimator,place,-0.0046,-0.0079,0.0364,,,2956.5,19021,839529e,outline 44.928 x 112.320 um; release 1.2 placed 22167 cells at +20.9 ps
