@@ -25,11 +25,13 @@ point, the crossing of the mid channel and the centre column.
 The floorplan script (``flow/nre_top/floorplan.tcl``) finds every partition and
 port by query and takes the sizes from the partitions' abstracts, so the
 numbers below follow the abstracts when the partitions change. They are those
-of the second routed top (top flow at commit ``b44b807``), and the clean
-rebuild at commit ``fa2b5bf`` repeated its floorplan exactly. The floorplan
-stage prints::
+of the development build of ``runs/partition_area.rst``, with the partitions
+mapped to the clock period and 109.08 um tall. The floorplan stage prints::
 
-    floorplan: die 478.440 x 239.220 um, strips 24.30 um, lane 177.98 x 112.32 um, estimator 50.11 x 112.32 um
+    floorplan: die 465.480 x 232.740 um, strips 23.87 um, lane 174.53 x 109.08 um, estimator 44.93 x 109.08 um
+
+Release 1.2 had lanes of 177.984 x 112.320 um, an estimator of 50.112 x
+112.320 um and a die of 478.440 x 239.220 um.
 
 Sizes
 -----
@@ -42,32 +44,32 @@ Sizes
      - height (um)
      - source
    * - lane partition
-     - 177.984
-     - 112.320
+     - 174.528
+     - 109.080
      - lane abstract
    * - estimator partition
-     - 50.112
-     - 112.320
+     - 44.928
+     - 109.080
      - estimator abstract
    * - mid channel
-     - 427.680 (lane to lane)
+     - 415.584 (lane to lane)
      - 11.880 (44 rows)
      - set here
    * - plain channel beside the estimator
      - 10.800 (200 sites)
-     - 112.320
+     - 109.080
      - set here
    * - centre column
-     - 71.712
+     - 66.528
      - full height
      - estimator and two channels
    * - west and east strips
-     - 24.30 each
+     - 23.87 each
      - full height
      - what the width leaves
    * - die
-     - 478.440
-     - 239.220
+     - 465.480
+     - 232.740
      - derived below
 
 Both channel widths sit a little under the 12 um limit, because the macro
@@ -79,24 +81,42 @@ strip at 24.312 um.
 Die size
 ~~~~~~~~
 
-The height follows from the lanes. Each lane takes its own height rounded up to
-whole rows plus one row (417 rows of 0.27 um), the mid channel takes 44 rows,
-and the core sits 1.08 um inside the die on every side::
+Each partition's width follows from its synthesized area at the starting
+utilization (54% for the lanes, 58% for the estimator) over a core of the
+partition's height less 1.08 um at each edge, rounded to a multiple of
+1.728 um. The lane holds 4,364.8 um2 of cells and 5,617.9 um2 of SRAMs, so at
+109.08 um it is 174.528 um wide, and the estimator's 2,686.8 um2 make it
+44.928 um wide.
 
-    height = 2 * 1.08 + (2 * 417 + 44) * 0.27 = 239.22 um
-    width  = 2 * height                      = 478.44 um
+The die's height follows from the lanes. Each lane takes its own height
+rounded up to whole rows plus one row (405 rows of 0.27 um), the mid channel
+takes 44 rows, and the core sits 1.08 um inside the die on every side::
 
-The partitions and the centre column then need ``2 * 177.984 + 71.712 +
-2 * 1.08 = 429.84 um`` of the width, which leaves two strips of 24.30 um. A
+    height = 2 * 1.08 + (2 * 405 + 44) * 0.27 = 232.74 um
+    width  = 2 * height                      = 465.48 um
+
+The partitions and the centre column then need ``2 * 174.528 + 66.528 +
+2 * 1.08 = 417.74 um`` of the width, which leaves two strips of 23.87 um. A
 strip is never narrower than 6 um. If wider partitions ask for more, the width
 grows and the height follows it to keep 2:1, and the extra height goes to the
 north and south edges.
 
+The partitions' height is the one free choice. A shorter lane is wider, so
+the die's height falls while the width that the partitions need grows, and
+the two meet at about 104.76 um, where the strips are down to their 6 um
+floor and the die is 448.85 x 224.42 um. The strips hold the top's port logic
+(1,014 cells at the floorplan) and the room that repair needs beside it, so
+we keep them at the width
+they had in release 1.2 (24.30 um) and take the height that comes closest to
+it: 109.08 um (404 rows), for a die of 108,336 um2 against
+114,451 um2 in release 1.2. The SRAM columns (84 um of sample SRAM, or two
+42 um decision SRAMs with a 2 um gap) fit in its 106.92 um core with about
+20 um to spare.
+
 The first outline of the specification (lane about 152 x 99 um, die about
-424 x 212 um) assumed 54% for the lanes at 0.11 um2 a cell. The synthesized
-lanes need 177.984 x 112.320 um at that utilization, which makes the die 13%
-wider and 13% taller than the outline. The die area is 114,452 um2 (top
-sign-off of the second routed top).
+424 x 212 um) assumed 54% for the lanes at 0.11 um2 a cell. The lanes now need
+174.528 x 109.080 um at that utilization, which makes the die 10% wider and
+10% taller than the outline.
 
 Placement of the partitions
 ---------------------------

@@ -5,7 +5,10 @@ set macros {fakeram_256x128 fakeram_256x64}
 
 # Outline: starting utilization (cells and macros over the core) and height in um
 set utilization 0.54
-set die_height  112.32
+# The height sets the top's die, which is two lanes and the mid channel tall
+# and twice that wide. 404 rows leave the top's strips about as wide as in
+# release 1.2 (doc/floorplan.rst, Die size).
+set die_height  109.08
 set core_margin 1.08
 
 # Macro columns from the west edge, with a channel at every pin edge
