@@ -55,7 +55,14 @@ report_stage "after setup repair"
 # repaired too; the shift clock is slower, and hold does not depend on it.
 unset_case_analysis [get_ports scan_en]
 set cells_before [llength [[ord::get_db_block] getInsts]]
+set lifted {}
+if {[llength [info procs lift_fences]]} {
+  set lifted [lift_fences]
+}
 repair_timing -hold -hold_margin 10 -setup_margin 0
+if {[llength $lifted]} {
+  restore_fences $lifted
+}
 puts "hold buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
 set_case_analysis 0 [get_ports scan_en]
 route_incremental

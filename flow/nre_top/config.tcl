@@ -52,6 +52,31 @@ set place_density 0.60
 set scan_chains   9
 set scan_exclude  {*_sync.*}
 
+# Fences off and on around a hold repair. When the repair inserts many
+# buffers it legalizes them itself, before assign_to_fences can give a new
+# buffer to the fence that it stands in. An exclusive fence admits no cell of
+# another group, so a buffer deep inside a strip had no site within the
+# legalizer's reach (DPL-0036). With the groups taken off their regions the
+# repair may legalize anywhere, and the next incremental route sorts the new
+# cells into the fences again.
+proc lift_fences {} {
+  set lifted {}
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL"} {
+      $region removeGroup $group
+      lappend lifted $region $group
+    }
+  }
+  return $lifted
+}
+
+proc restore_fences {lifted} {
+  foreach {region group} $lifted {
+    $region addGroup $group
+  }
+}
+
 # New buffers belong to no group, and the legalizer would push them out of the
 # fences that they were placed in. Each joins the fence that holds it. A cell
 # off the rows (over a partition or in a fence's halo) is first moved to the

@@ -447,7 +447,9 @@ estimate_parasitics -placement
 # Repair
 repair_timing -setup
 set cells_before [llength [$block getInsts]]
+set lifted [lift_fences]
 repair_timing -hold -hold_margin 10
+restore_fences $lifted
 puts "hold buffers [expr {[llength [$block getInsts]] - $cells_before}]"
 assign_to_fences
 

@@ -151,7 +151,9 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Hold at this corner alone, so that the port budgets' reference is this
 # corner's mean clock arrival. Flat timing reads hold across the partitions'
 # pins a few ps worse than their views do, hence the margin.
+set lifted [lift_fences]
 repair_timing -hold -hold_margin 12 -setup_margin 0
+restore_fences $lifted
 
 assign_to_fences
 detailed_placement {*}$detail_place_args
