@@ -332,3 +332,90 @@ trees, area scripts, per-unit mapping), the branch metric restructured in two
 ways, and the target mapping that was kept. The kit's don't-use list leaves
 out every cell smaller than x1 (the xp cells), which holds most of the
 inverting complex gates; it was not changed.
+
+Development run of the whole design
+-----------------------------------
+
+A development build at ``d66bc8c`` (target mapping, partitions 109.08 um
+tall, release 1.2's top flow) ran every level to GDS through the Makefile's
+targets, then ``signoff run`` on each level (the top with its own ``--out``
+and without ``--record``), ``make signoff-checks`` and ``make handoff``.
+It was not a clean checkout in one command, so it is not a release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - development run
+   * - lane sign-off
+     - PASS, 27 checks
+     - PASS, 27 checks
+   * - lane cells, placed and routed
+     - 38,529
+     - 34,855
+   * - lane standard-cell area (um2)
+     - 5,292.2
+     - 4,873.1
+   * - lane workload power (mW)
+     - 43.7
+     - 43.1
+   * - lane setup / hold (ps)
+     - +17.0 / +5.9
+     - +21.0 / +5.9
+   * - estimator sign-off
+     - PASS, 26 checks
+     - PASS, 26 checks
+   * - estimator cells
+     - 22,606
+     - 19,427
+   * - estimator standard-cell area (um2)
+     - 3,338.6
+     - 3,022.9
+   * - estimator workload power (mW)
+     - 6.3
+     - 6.0
+   * - estimator setup / hold (ps)
+     - +25.6 / +5.8
+     - +14.5 / +9.1
+   * - top cells
+     - 13,555
+     - 14,066
+   * - whole design cells
+     - 190,277
+     - 172,913
+   * - SLVT share of the whole
+     - 15.9%
+     - 19.4%
+   * - die (um)
+     - 478.44 x 239.22
+     - 465.48 x 232.74
+   * - top global route overflow
+     - 0
+     - 0
+   * - top hold buffers: tree stage, global route, ECO
+     - 159, 319, 38
+     - 206, 374, 390
+   * - flat func SS setup / hold (ps)
+     - +17.0 / +24.8
+     - +14.5 / +29.4
+   * - flat func FF setup / hold (ps)
+     - +256.9 / +5.9
+     - +261.0 / +5.9
+   * - flat shift FF hold (ps)
+     - +12.6
+     - +12.9
+
+The lane's placed cells, standard-cell area and workload power are all
+below release 1.2's, and both partitions sign off in both modes at every
+corner. The top did not sign off. Its ``electrical`` check found 32 pins over
+the 320 ps slew limit at SS, worst ``wire1159/A`` at 708.9 ps: a BUFx2 at
+(264.5, 211.1) um in the control block drives 178 um across the top of lane 1
+to a BUFx16f in the east strip, and no repeater can stand over the lane. Its
+``rebuilt`` check failed as expected, since the committed abstract and slow
+model are release 1.2's. The idle-power check could not run: OpenSTA's
+``read_vcd`` stopped with ``Error: stoll`` on both of this run's activity
+dumps, which the release 1.2 dumps did not do, and the cause was not found.
+The other project checks passed: flat timing, boundary clocks, the clock
+tree by layer (0 of 166 nets over 10 um on M1 to M3), cell mix, scan shift
+through every chain and the four-state reset check.

@@ -65,7 +65,8 @@ ABC maps the adders into XOR, XNOR and majority gates one bit at a time, about
 block comes to about 190,000 placed cells against the planned 122,000. With ``NUM_CLASSES`` at 8 the
 estimator placed at 21,792 cells and the lane at 37,981, which still gives
 about 184,000. The lanes are most of it.
-Synthesis settings were not varied to reduce it. Each netlist is under 1.5
+Synthesis settings were not varied to reduce it here. They were later, and
+the partitions are now mapped to the clock period (``runs/partition_area.rst``). Each netlist is under 1.5
 times the locked ``cells`` limit of its level (46,000 and 40,000).
 
 The SLVT share stays under 32% at both levels. The first synthesis passed its

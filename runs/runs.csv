@@ -51,3 +51,8 @@ partition_area,2026-12-24,nre_lane,synth,,,,,,4364.8,34550,839529e,ABC mapped to
 partition_area,2026-12-24,nre_estimator,synth,,,,,,2686.8,19354,839529e,ABC mapped to the clock period; release 1.2 had 22764
 partition_area,2026-12-24,nre_lane,place,0.0119,0.0,0.0260,,,4775.2,34243,839529e,outline 169.344 x 112.320 um; release 1.2 placed 37941 cells at -5.1 ps
 partition_area,2026-12-24,nre_estimator,place,-0.0046,-0.0079,0.0364,,,2956.5,19021,839529e,outline 44.928 x 112.320 um; release 1.2 placed 22167 cells at +20.9 ps
+partition_area,2026-12-25,nre_lane,final,0.0210,0.0,0.0059,0,0,4873.1,34855,d66bc8c,development build; 109.08 um tall; SIGNOFF PASS 27; workload 43.1 mW
+partition_area,2026-12-25,nre_estimator,final,0.0145,0.0,0.0091,0,0,3022.9,19427,d66bc8c,development build; 109.08 um tall; SIGNOFF PASS 26; workload 6.0 mW
+partition_area,2026-12-25,nre_top,grt,0.0084,0.0,0.0099,0,,,,d66bc8c,development build; die 465.48 x 232.74 um; 374 hold buffers
+partition_area,2026-12-25,nre_top,final,,,0.0120,0,0,,14066,d66bc8c,development build; sign-off FAIL on electrical (32 pins over slew; wire1159/A 708.9 ps) and rebuilt; 390 ECO hold buffers
+top_hold_fences,2026-12-25,nre_top,grt,,,,,,,,4f9068b,release 1.2 tree-stage database with hold margin 80 ps: release flow failed legalization on 4109 buffers; fences lifted: 3992 buffers then RSZ-0060

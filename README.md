@@ -37,6 +37,23 @@ the same databases. **Release 1.1** is commit `d90e70c`
 (`runs/release_1.0.rst`). The repository holds no release tags; each
 release is named by its commit.
 
+Main has moved on from release 1.2 towards release 1.3, which is not yet
+built from a clean checkout or released. The partitions are now mapped to the
+clock period instead of for the least delay (`flow/synth/synth.tcl`,
+`runs/partition_area.rst`), and their height is 109.08 um, from which the
+die is derived again at 465.48 x 232.74 um (108,336 um2; `doc/floorplan.rst`).
+The top's hold repairs now run with its fences lifted, so that the repair's
+own legalization can no longer fail inside a strip (`runs/top_hold_fences.rst`).
+On a development build of `d66bc8c` the lane signed off (**SIGNOFF PASS**,
+27 checks) with 34,855 placed cells (38,529 in release 1.2), 4,873.1 um2 of
+standard cells (5,292.2) and 43.1 mW on the workload (43.7), at setup
++21.0 ps and hold +5.9 ps. The estimator signed off with 26 checks, 19,427
+cells (22,606), 3,022.9 um2 (3,338.6) and 6.0 mW (6.3), at +14.5 and
++9.1 ps. The top of that build did not sign off: 32 pins over the slew
+limit on wires across lane 1, and the idle-power check could not read its
+activity dumps (both listed below). The RTL is unchanged. The table below is
+still release 1.2's.
+
 Since release 1.1 the top's final stage lines up the strips' far-load clock
 branches on the routed top's extracted parasitics before its ECO
 (`flow/nre_top/align.tcl`, five clock delay buffers), which took the top's
@@ -71,7 +88,8 @@ simulation-only, and the synthesized netlist did not change.
 
 Figures come from the fourth clean run at commit `f85092e`, unless a row
 names another run. Sign-off figures are recorded in `runs/signoff.csv`.
-Records: `runs/release_1.2.rst`, `runs/top_port_skew.rst` (the far-load
+Records: `runs/partition_area.rst` (cells by unit, the mapping and the
+new outline), `runs/top_hold_fences.rst`, `runs/release_1.2.rst`, `runs/top_port_skew.rst` (the far-load
 branches aligned in the ECO), `runs/release_1.1.rst`, `runs/top_clock_branches.rst` (the top's
 clock branches on the clock layers), `runs/top_hold_buffers.rst` (the top's hold buffers),
 `runs/top_clock_channel.rst` (the top's clock tree and mid channel),
@@ -130,11 +148,26 @@ SRAMs' share of the power and IR drop.
   ones, from the unequal routes of the partition tap's net.
 - The top's global route repairs hold on its own parasitics and leaves
   38 misses to the ECO on the extracted ones.
-- The hold repair legalizes its own buffers when it inserts many, before the
-  flow can give them to the fence that holds them. A buffer it puts deep in
-  a strip's fence then has no site within its reach (DPL-0036, as in the
-  clean checkout that stopped). Runs with normal misses do not reach that
-  case, but nothing in the flow prevents it.
+- Release 1.3 is not built: the outline and mapping above need one clean
+  `make -j3 signoff`, release runs, a renewed top abstract and slow model
+  (the `rebuilt` check), and the pin plan, budgets and integration notes
+  regenerated from that run.
+- On the development build the top's `electrical` check failed: 32 pins over
+  320 ps at SS, worst `wire1159/A` at 708.9 ps, where a BUFx2 in the control
+  block drives 178 um across the top of lane 1 to the east strip and no
+  repeater can stand over the lane (`runs/partition_area.rst`).
+- On the same build the idle-power check could not run: OpenSTA's
+  `read_vcd` stopped with `Error: stoll` on both activity dumps. The cause
+  is not found.
+- The lane places 34,855 cells against an aim of 30,000. Mapping settings,
+  two branch-metric restructures and the mapping that was kept were tried;
+  the branch metrics still hold about 1,213 cells a pattern against a hand
+  count of about 950 (`runs/partition_area.rst`). A branch metric with one
+  product was not proven equal to the release unit (the SAT proof did not
+  finish) and is not in the design.
+- A top hold repair with thousands of misses no longer fails in
+  legalization, but stops at the resizer's default limit on inserted
+  buffers (RSZ-0060, `runs/top_hold_fences.rst`).
 - Margins are thin: flat hold is 5.9 ps at FF inside a lane, and the
   partitions' own hold is 5.8 to 5.9 ps.
 - Mutant survivors that only a bench at a partition's own ports could reach,
@@ -145,7 +178,8 @@ SRAMs' share of the power and IR drop.
   run; its other weaknesses are listed in `runs/xcheck_reset_faults.rst`.
 - The DRC deck at the top runs on the windows that the sign-off tool draws,
   not the whole die.
-- Cells are 190,277 against a plan of 122,000 (Design review, R17).
+- Cells are 190,277 in release 1.2 and 172,913 on the development build,
+  against a plan of 122,000 (Design review, R17).
 
 ## Hand-off
 
