@@ -409,9 +409,16 @@ It was not a clean checkout in one command, so it is not a release run.
 The lane's placed cells, standard-cell area and workload power are all
 below release 1.2's, and both partitions sign off in both modes at every
 corner. The top did not sign off. Its ``electrical`` check found 32 pins over
-the 320 ps slew limit at SS, worst ``wire1159/A`` at 708.9 ps: a BUFx2 at
-(264.5, 211.1) um in the control block drives 178 um across the top of lane 1
-to a BUFx16f in the east strip, and no repeater can stand over the lane. Its
+the 320 ps slew limit at SS, worst ``wire1159/A`` at 708.9 ps. The nets are
+the table and decision outputs' repeated lines from the control block towards the
+mid channel (for example ``u_tbl_output.out_first`` at (263.4, 155.0) um,
+whose line continues at a repeater at (360.3, 117.7) um in the mid channel). Their
+repeaters stand in the die's top rows: a BUFx2 at (264.5, 211.1) um drives
+178 um across the top of lane 1 to a BUFx16f at (443.0, 230.0) um in the east
+strip's top row, which drives back down to the mid channel. Our reading of
+the layout is that the electrical repair placed these repeaters over lane 1,
+where there are no rows, and that legalization moved them to the nearest
+rows, at the north edge. This was not checked stage by stage. Its
 ``rebuilt`` check failed as expected, since the committed abstract and slow
 model are release 1.2's. The idle-power check could not run: OpenSTA's
 ``read_vcd`` stopped with ``Error: stoll`` on both of this run's activity

@@ -153,9 +153,10 @@ SRAMs' share of the power and IR drop.
   (the `rebuilt` check), and the pin plan, budgets and integration notes
   regenerated from that run.
 - On the development build the top's `electrical` check failed: 32 pins over
-  320 ps at SS, worst `wire1159/A` at 708.9 ps, where a BUFx2 in the control
-  block drives 178 um across the top of lane 1 to the east strip and no
-  repeater can stand over the lane (`runs/partition_area.rst`).
+  320 ps at SS, worst `wire1159/A` at 708.9 ps. Repeaters of the output
+  lines from the control block to the mid channel stand in the die's top
+  rows, so one drives 178 um across the top of lane 1 and back
+  (`runs/partition_area.rst`).
 - On the same build the idle-power check could not run: OpenSTA's
   `read_vcd` stopped with `Error: stoll` on both activity dumps. The cause
   is not found.
