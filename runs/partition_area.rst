@@ -390,6 +390,9 @@ It was not a clean checkout in one command, so it is not a release run.
    * - die (um)
      - 478.44 x 239.22
      - 465.48 x 232.74
+   * - final utilization, cells and macros over the core: lane, estimator, top
+     - 56.3%, 63.2%, 77.8%
+     - 56.9%, 66.1%, 78.0%
    * - top global route overflow
      - 0
      - 0
