@@ -423,7 +423,10 @@ the layout is that the electrical repair placed these repeaters over lane 1,
 where there are no rows, and that legalization moved them to the nearest
 rows, at the north edge. This was not checked stage by stage. Its
 ``rebuilt`` check failed as expected, since the committed abstract and slow
-model are release 1.2's. The idle-power check could not run: OpenSTA's
+model are release 1.2's, and ``record`` failed because the die, core, cell
+area and wire length no longer match the figures that the fourth clean run
+recorded in ``runs/signoff.csv``. The other 28 checks passed, DRC and
+mutants among them. The idle-power check could not run: OpenSTA's
 ``read_vcd`` stopped with ``Error: stoll`` on both of this run's activity
 dumps, which the release 1.2 dumps did not do, and the cause was not found.
 The other project checks passed: flat timing, boundary clocks, the clock

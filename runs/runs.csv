@@ -56,3 +56,4 @@ partition_area,2026-12-25,nre_estimator,final,0.0145,0.0,0.0091,0,0,3022.9,19427
 partition_area,2026-12-25,nre_top,grt,0.0084,0.0,0.0099,0,,,,d66bc8c,development build; die 465.48 x 232.74 um; 374 hold buffers
 partition_area,2026-12-25,nre_top,final,,,0.0120,0,0,,14066,d66bc8c,development build; sign-off FAIL on electrical (32 pins over slew; wire1159/A 708.9 ps) and rebuilt; 390 ECO hold buffers
 top_hold_fences,2026-12-25,nre_top,grt,,,,,,,,4f9068b,release 1.2 tree-stage database with hold margin 80 ps: release flow failed legalization on 4109 buffers; fences lifted: 3992 buffers then RSZ-0060
+top_hold_fences,2026-12-25,nre_top,grt,-0.0826,-0.4528,,,,3713.4,33387,4f9068b,stress run: hold margin 80 ps and no buffer limit; fences lifted; 20195 hold buffers placed; stage ended with status 0

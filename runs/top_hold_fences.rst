@@ -72,8 +72,12 @@ With the fences lifted::
 So the fix takes away the legalization failure, but a run with this many
 misses now stops at the resizer's own limit on inserted buffers, which the
 flow leaves at its default. A third run with that limit raised
-(``-max_buffer_percent 100``) was started from the same database to see the
-stage to its end, and had not finished when this record was written. With a
+(``-max_buffer_percent 100``) went to the end of the stage from the same
+database. It inserted 20,195 hold buffers, the incremental route gave them to
+their fences, and the stage's ``check_placement`` passed, so the stage ended
+with status 0 and no legalization failure. With an 80 ps hold margin it left
+setup at -82.6 ps and 79% utilization, which is the price of the stress
+margin, not of the fix. With a
 hold margin of 40 ps (5,542 endpoints) both flows inserted 3,990 buffers and
 stopped at the same limit, without a legalization failure in either.
 

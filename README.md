@@ -167,8 +167,9 @@ SRAMs' share of the power and IR drop.
   product was not proven equal to the release unit (the SAT proof did not
   finish) and is not in the design.
 - A top hold repair with thousands of misses no longer fails in
-  legalization, but stops at the resizer's default limit on inserted
-  buffers (RSZ-0060, `runs/top_hold_fences.rst`).
+  legalization (a stress run placed 20,195 hold buffers), but at the flow's
+  settings it stops at the resizer's default limit on inserted buffers
+  (RSZ-0060) near 4,000 of them (`runs/top_hold_fences.rst`).
 - Margins are thin: flat hold is 5.9 ps at FF inside a lane, and the
   partitions' own hold is 5.8 to 5.9 ps.
 - Mutant survivors that only a bench at a partition's own ports could reach,
