@@ -115,16 +115,19 @@ Branch metric, for each pattern::
     e      = y[n] - ideal[p]                       (9-bit signed)
     bm[p]  = ((e*e * invvar[p]) >> 11) + logvar[p] (18-bit unsigned)
 
-Add-compare-select, for each state, with path metrics modulo ``2**20``::
+Add-compare-select, for each state, with path metrics modulo ``2**21``::
 
-    cand0  = (pm[(2s) & 7]   + bm[2s])     mod 2**20
-    cand1  = (pm[(2s+1) & 7] + bm[2s+1])   mod 2**20
-    c      = 1 if (cand1 - cand0) mod 2**20 >= 2**19 else 0
+    cand0  = (pm[(2s) & 7]   + bm[2s])     mod 2**21
+    cand1  = (pm[(2s+1) & 7] + bm[2s+1])   mod 2**21
+    c      = 1 if (cand1 - cand0) mod 2**21 >= 2**20 else 0
     pm'[s] = c ? cand1 : cand0
 
 Before sample 0 every path metric is 0 and every survivor bit is 0. The largest
-branch metric is 134,113 and the trellis memory is three bits, so the spread of
-the path metrics stays below ``2**19`` and the modulo compare is exact.
+branch metric is 134,113 and the trellis memory is three bits, so the path
+metrics of the eight states lie within 3 x 134,113 = 402,339 of each other. Two
+candidates add one more branch metric to that, so they differ by at most
+4 x 134,113 = 536,452. That is below ``2**20``, so the modulo compare picks the
+smaller candidate exactly for every table that TABLE can hold.
 
 Survivors
 ~~~~~~~~~
@@ -134,7 +137,7 @@ sample, ``surv'[s] = {surv[p & 7][D-2:0], c}``. After sample ``n`` with
 ``n >= D + 2`` the decision for sample ``n - 2 - D`` is ``surv'[0][D-1]``, the
 oldest bit of state 0. After the last sample ``N_END - 1`` the best state is
 found by scanning states 1 to 7 and keeping ``s`` over the best so far when
-``(pm[s] - pm[best]) mod 2**20 >= 2**19``, starting from state 0. Its survivor
+``(pm[s] - pm[best]) mod 2**21 >= 2**20``, starting from state 0. Its survivor
 bits ``surv[best][D-2]`` down to ``surv[best][0]`` give samples
 ``N_END - 2 - D`` to ``N_END - 4``, and the state's own bits give
 ``b[N_END-3] = best[0]``, ``b[N_END-2] = best[1]`` and ``b[N_END-1] = best[2]``.

@@ -352,28 +352,48 @@ def viterbi(samples, table, n_end):
     surv = [0] * 8
     dec = [0] * n_end
     first_out = D + 2
+
+    # Exact path metrics beside the modulo ones. Each choice of the modulo
+    # compare must match the exact one, or the path-metric width is too small.
+    exact = [0] * 8
     for n in range(n_end):
         bm = rows[samples[n] + 128]
         npm = [0] * 8
         nsv = [0] * 8
+        nexact = [0] * 8
         for s in range(8):
             p0 = 2 * s
             q0 = p0 & 7
             cand0 = (pm[q0] + bm[p0]) & mask
             cand1 = (pm[q0 + 1] + bm[p0 + 1]) & mask
-            if ((cand1 - cand0) & mask) >= half:
+            exact0 = exact[q0] + bm[p0]
+            exact1 = exact[q0 + 1] + bm[p0 + 1]
+            take_one = ((cand1 - cand0) & mask) >= half
+            if take_one != (exact1 < exact0):
+                raise ModelError('sample %d, state %d: the compare modulo 2**%d keeps the larger '
+                                 'candidate (%d against %d)' % (n, s, PM_WIDTH, max(exact0, exact1),
+                                                                min(exact0, exact1)))
+            if take_one:
                 npm[s] = cand1
                 nsv[s] = ((surv[q0 + 1] << 1) & dmask) | 1
+                nexact[s] = exact1
             else:
                 npm[s] = cand0
                 nsv[s] = (surv[q0] << 1) & dmask
+                nexact[s] = exact0
         pm = npm
         surv = nsv
+        floor = min(nexact)
+        exact = [value - floor for value in nexact]
         if n >= first_out:
             dec[n - 2 - D] = (surv[0] >> top) & 1
     best = 0
     for s in range(1, 8):
-        if ((pm[s] - pm[best]) & mask) >= half:
+        later = ((pm[s] - pm[best]) & mask) >= half
+        if later != (exact[s] < exact[best]):
+            raise ModelError('best-state scan: the compare modulo 2**%d disagrees with the exact '
+                             'one at state %d' % (PM_WIDTH, s))
+        if later:
             best = s
     for j in range(D - 1):
         dec[n_end - 4 - j] = (surv[best] >> j) & 1

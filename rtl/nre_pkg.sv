@@ -6,8 +6,9 @@ package nre_pkg;
   localparam int SURVIVOR_DEPTH = 32;
   localparam int SOLVER_SPAN    = 4;
 
-  // Path metrics wrap modulo 2**PM_WIDTH; the spread between states stays below 2**19
-  localparam int PM_WIDTH = 20;
+  // Path metrics wrap modulo 2**PM_WIDTH. Two candidates differ by at most
+  // 4 x 134,113 = 536,452, which is below 2**20.
+  localparam int PM_WIDTH = 21;
   localparam int BM_WIDTH = 18;
   localparam int BM_SHIFT = 11;
 
