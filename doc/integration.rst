@@ -145,8 +145,10 @@ At power-up we bring the block out of reset as follows:
      - The block drops ``smp_ready``, ``dec_valid`` and ``tbl_valid`` at once,
        ends the sector and returns every register to its reset value.
        Firmware must program the settings and table again and start a new
-       sector. The buffer sends that sector from its first beat with
-       ``smp_first``. The decoder and the detector drop any part of a stream
+       sector. After a core reset the buffer drops the aborted sector's
+       beat 0 if it was not taken yet, with the beats after it. Beats after
+       a beat 0 that was taken carry ``smp_first`` low and are taken and
+       dropped by the next start. The decoder and the detector drop any part of a stream
        that they hold and restart their counts on the next ``dec_first`` and
        ``tbl_first``. APB accesses during the reset complete with
        ``apb_pslverr``, and so may those in the first four ``apb_clk``
@@ -173,8 +175,7 @@ sector and 256 lead-out samples, eight signed samples to a beat with the
 earliest in bits 7:0. The first beat of the sector must carry ``smp_first``.
 ``smp_ready`` rises at a start and stays high until the last beat is taken,
 so the buffer can send one beat every cycle. Beats that arrive after a start
-but before the one with ``smp_first`` are taken and dropped, so a buffer left
-holding beats of an aborted sector is drained by the next start.
+but before the one with ``smp_first`` are taken and dropped.
 
 The decoder receives ``L / 64`` beats (640 for a full sector). Bit ``j`` of
 beat ``t`` is sector bit ``64t + j``, and ``dec_first`` is high on beat 0

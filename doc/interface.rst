@@ -139,12 +139,13 @@ sector and 256 lead-out samples, so sector bit ``m`` is stream sample
 
 After a start, beats are accepted and discarded until one arrives with
 ``smp_first`` high. That beat is beat 0. ``smp_first`` is ignored on later beats
-of the sector. After the last beat ``smp_ready`` stays low until the next start.
-A full 40,960-bit sector is 5,184 beats.
+of the sector. A source sets ``smp_first`` on beat 0 only. After the last beat
+``smp_ready`` stays low until the next start. A full 40,960-bit sector is
+5,184 beats.
 
 When all samples are in, the block runs the detection passes. Each pass takes
-about ``L / 4 + 310`` cycles (10,550 on a full sector in the bench's
-``test=workload``), and the table for the next pass is ready at most 256
+exactly ``L / 4 + 310`` cycles as ``PASS_CYCLES`` counts them (10,550 on a
+full sector in the bench's ``test=workload``), and the table for the next pass is ready at most 256
 cycles after a pass ends. After the last pass two output streams start, in
 an order that is free:
 
@@ -160,14 +161,22 @@ do not wait for each other, so holding ``tbl_ready`` low stalls only the table
 stream, and holding ``dec_ready`` low stalls only the decisions.
 
 Once intake has begun the block accepts one sample beat every cycle until the
-last. Both output streams can send one beat a cycle while ready is high.
+last. ``smp_ready`` rises before the ``START`` access completes. While
+``tbl_ready`` is high the table stream sends a beat every cycle. The decision
+stream does so within one lane's words, idles three cycles at each of the
+three changes of lane and at most two cycles after each stall, so with
+``dec_ready`` held high its ``L / 64`` beats take ``L / 64 + 9`` cycles.
+``STATUS.BUSY`` falls within two ``clk`` cycles of the last beat, so a read of
+``STATUS`` or a ``START`` that begins after the last beat of the later stream
+sees the sector done.
 
 Registers
 ---------
 
 Registers are 32 bits wide and sit in the core domain. APB reads and writes
-cross to the core through the bridge, so an access takes about six ``apb_clk``
-cycles. Bits not listed read as 0 and ignore writes.
+cross to the core through the bridge, so an access takes six or seven
+``apb_clk`` cycles, setup phase included, outside resets. Bits not listed read
+as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +264,10 @@ cycle in which the top registers the last lane's end marker. A turnaround is
 counted from that cycle to the cycle in which the top registers the first
 branch-metric event of the next pass. ``STATUS.PASS`` changes when a pass
 starts, so firmware (or a testbench) polling it sees one pass plus one
-turnaround between changes.
+turnaround between changes. ``INTAKE`` is set from an accepted start until
+pass 0 starts, ``RUNNING`` from then until the output streams start
+(turnarounds and the final table included), and ``OUTPUT`` until the sector
+is done. ``PASS`` reads 0 from an accepted start until pass 1 starts.
 
 An access to an address that is not in the table, a write to a read-only
 register or a read of ``CONTROL`` completes with ``apb_pslverr`` high and has no
@@ -313,14 +325,14 @@ periods of the slower clock and one bridge handshake round trip.
      - ``smp_ready``, ``dec_valid`` and ``tbl_valid`` fall at once. Any pass
        ends, every stream is emptied and every core register returns to its
        reset value. An APB access that begins during the reset completes with
-       ``apb_pslverr`` and has no effect. An access in flight when the reset
-       begins completes normally if the core answered it within three
-       ``apb_clk`` periods of the assertion, and with ``apb_pslverr``
-       otherwise. Either way the registers hold their reset values after the
-       reset. An access that
-       begins within four ``apb_clk`` periods after ``rst_n`` rises completes
-       either with ``apb_pslverr`` and no effect or normally. Later accesses
-       complete normally.
+       ``apb_pslverr`` within three ``apb_clk`` cycles and has no effect. An
+       access in flight when the reset begins ends within four ``apb_clk``
+       periods of the assertion. It completes normally if the core answered
+       it within three ``apb_clk`` periods of the assertion, and with
+       ``apb_pslverr`` otherwise. Either way the registers hold their reset
+       values after the reset. An access that begins within four ``apb_clk``
+       periods after ``rst_n`` rises completes either with ``apb_pslverr`` and
+       no effect or normally. Later accesses complete normally.
    * - ``apb_rst_n`` alone
      - ``apb_pready`` falls at once. The core goes on, and a sector in
        progress completes. Registers keep their values. A write in flight
@@ -329,8 +341,11 @@ periods of the slower clock and one bridge handshake round trip.
        cycles after it, is held with ``apb_pready`` low and then served
        normally.
    * - both
-     - as ``rst_n`` alone. After both are released the first access completes
-       normally once the core has left reset.
+     - as ``rst_n`` alone. An access that begins while both are asserted is
+       held with ``apb_pready`` low until the APB side leaves reset, and then
+       ends as an access that begins at that moment: with ``apb_pslverr``
+       while ``rst_n`` is low, either way within four ``apb_clk`` periods
+       after ``rst_n`` rises, and normally after that.
 
 After a core reset the streams restart only with a new start, so the sample
 source must begin the next sector with ``smp_first``. A decoder or detector

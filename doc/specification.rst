@@ -209,10 +209,12 @@ Then for each pattern ``p`` (0 to 15), with ``c = p mod NUM_CLASSES``::
     entry  = {ideal0[p], invvar, logvar}
 
 ``var`` is 18 bits. ``ideal0`` is the ideal value of the table written over APB
-for the sector, which the estimator keeps. ``RECIP_TABLE``, ``LOG2_TABLE``,
-``POS_SENS`` and ``WID_SENS`` are the constant tables of ``rtl/nre_pkg.sv``.
-``POS_SENS[p]`` is the sum of the squared target taps 1, 3 and 3 over the
-transitions that pattern ``p`` contains, and ``WID_SENS[p]`` their number.
+for the sector, which the estimator keeps. ``RECIP_TABLE[i]`` =
+``round(2**18 / (64.5 + i))`` for ``i`` = 0 to 63 (4,064 down to 2,056), and
+``LOG2_TABLE[i]`` = ``round(32 * log2(1 + (i + 0.5) / 32))`` for ``i`` = 0 to
+31 (1 up to 32). With ``t0``, ``t1`` and ``t2`` set to 1 where pattern ``p``
+has ``b[n] != b[n-1]``, ``b[n-1] != b[n-2]`` and ``b[n-2] != b[n-3]``,
+``POS_SENS[p] = t0 + 9*t1 + 9*t2`` and ``WID_SENS[p] = t0 + t1 + t2``.
 
 The new table is broadcast in pattern order on one 37-bit bus (``bc_valid``,
 ``bc_index[3:0]``, ``bc_data[31:0]``) that reaches all four lanes and the top.
