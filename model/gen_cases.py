@@ -22,8 +22,9 @@ model/gen_cases.py ...', then one hex value per line, no 0x:
   flips.hex   16 words, flips of passes 0 to 15 (0 for passes not run)
 
 The stimulus comes from model/channel.py (a case with placed records uses
-the target's ideal samples with errors placed by hand) and the expected values
-from model/nre_model.py, all seeded and deterministic.
+the target's ideal samples with errors placed by hand) or, for a literal case,
+from a table and sample beats typed in below. The expected values come from
+model/nre_model.py. Everything is seeded and deterministic.
 """
 
 import argparse
@@ -47,7 +48,7 @@ NOISE = 11.0
 POS_JITTER = 0.10
 WIDTH_JITTER = 0.06
 
-# name: LEN_UNITS, PASSES, EARLY_STOP, BASE_VAR, seed, channel, note
+# name: LEN_UNITS, PASSES, EARLY_STOP, BASE_VAR, seed, channel or literal inputs, note
 CASES = {
     'full': dict(len_units=160, passes=3, early_stop=0, base_var=64, seed=3,
                  note='the workload: full sector, three passes'),
@@ -86,6 +87,18 @@ CASES = {
                      note='noiseless sector whose classes 0 and 5 hold only placed records '
                           '(one pair from lanes 2 and 3 in the same cycle, one single record), '
                           'each class mean just below a step of the variance'),
+
+    # Lane 0 meets two candidates 536,452 apart (4 x 134,113) at window sample
+    # 267, state 7. A 20-bit path metric keeps the larger one there.
+    'rail_table': dict(len_units=4, passes=1, early_stop=0, base_var=64,
+                       literal=dict(table=[0x80486483, 0xbcffffff, 0x7ffffb46, 0xf6fff000,
+                                           0xe60000e6, 0x7f000d61, 0x80ffffff, 0x80ffffff,
+                                           0x80fff000, 0x80ffffff, 0x80a0cfff, 0x80ffffff,
+                                           0x7fffffff, 0x7fffffff, 0x80ffffff, 0x80000000],
+                                    fill=0x8080808080808080,
+                                    beats={32: 0x7f227f7f5c80710f, 33: 0x7f7f4f3c7f807f7f}),
+                       note='APB table mostly at the rails and samples of -128 and 127: two '
+                            'add-compare-select candidates 536,452 apart, above 2**19'),
 }
 
 # Bits k-3 to k+1 around a transition at k, per class kept (polarity 1)
@@ -116,6 +129,8 @@ periods):
 def case_stream(name):
     """The channel stimulus of a case: dict(bits, samples, beats, ...)."""
     c = CASES[name]
+    if 'literal' in c:
+        return literal_stream(c['len_units'], c['literal'])
     if 'placed' in c:
         return placed_stream(c['len_units'], c['seed'], c['placed'])
     const_range = None
@@ -130,6 +145,16 @@ def case_stream(name):
     if c.get('null_ends'):
         null_ends(st, c['len_units'], c['seed'], c.get('noise', NOISE))
     return st
+
+
+def literal_stream(len_units, literal):
+    """Sample beats typed in: the fill beat everywhere but at the beats listed."""
+    beats = [literal['fill']] * nre_model.geometry(len_units)['stream_beats']
+    for t, beat in literal['beats'].items():
+        if not 0 <= t < len(beats) or beat >> 64:
+            raise ValueError('beat %d (%x) is outside the stream or wider than 64 bits' % (t, beat))
+        beats[t] = beat
+    return dict(beats=beats)
 
 
 def null_ends(st, len_units, seed, noise):
@@ -223,6 +248,11 @@ def placed_stream(len_units, seed, placed):
 
 def case_table0(name):
     c = CASES[name]
+    if 'literal' in c:
+        table = list(c['literal']['table'])
+        if len(table) != 16 or any(word >> 32 for word in table):
+            raise ValueError('a literal table is 16 entries of 32 bits')
+        return table
     if c.get('table') == 'uneven':
         return channel.uneven_table(c['base_var'])
     return channel.default_table(c.get('table_var', c['base_var']))
@@ -239,6 +269,12 @@ def generate(name):
                                      c['base_var'], table0, st['beats'])
     header = '%s %s' % (nre_model.HEADER, name)
     texts = {fn: nre_model.format_hex(vals, digits, header) for fn, (vals, digits) in files.items()}
+    settings = ('L %d, PASSES %d, EARLY_STOP %d, BASE_VAR %d'
+                % (256 * c['len_units'], c['passes'], c['early_stop'], c['base_var']))
+    outcome = 'passes run %d, flips %s' % (res['passes_run'], res['flips'])
+    if 'literal' in c:
+        return texts, '%s, table and samples typed in: %s' % (settings, outcome), res
+
     errors = []
     for lanes in res['lanes']:
         bits = []
@@ -246,11 +282,9 @@ def generate(name):
             for w in r['words']:
                 bits.extend((w >> j) & 1 for j in range(64))
         errors.append(sum(1 for a, b in zip(bits, st['bits']) if a != b))
-    summary = ('L %d, PASSES %d, EARLY_STOP %d, BASE_VAR %d, seed %d, noise %.1f, jitter %.2f/%.2f: '
-               'passes run %d, flips %s, bit errors per pass %s'
-               % (256 * c['len_units'], c['passes'], c['early_stop'], c['base_var'], c['seed'],
-                  c.get('noise', NOISE), c.get('pos_jitter', POS_JITTER),
-                  c.get('width_jitter', WIDTH_JITTER), res['passes_run'], res['flips'], errors))
+    summary = ('%s, seed %d, noise %.1f, jitter %.2f/%.2f: %s, bit errors per pass %s'
+               % (settings, c['seed'], c.get('noise', NOISE), c.get('pos_jitter', POS_JITTER),
+                  c.get('width_jitter', WIDTH_JITTER), outcome, errors))
     return texts, summary, res
 
 

@@ -1469,8 +1469,8 @@ module nre_tb;
 
   // Short sectors at the edges of the arithmetic, one after another
   task automatic test_stress();
-    string names [5];
-    names = '{"noisy", "null_ends", "wide_width", "max_var", "rounding"};
+    string names [6];
+    names = '{"noisy", "null_ends", "wide_width", "max_var", "rounding", "rail_table"};
     foreach (names[i]) begin
       load_case(names[i]);
       run_case(0, 0, 0, 1'b1);
@@ -1524,6 +1524,10 @@ module nre_tb;
       end
       "table_b": begin
         load_case("table_b");
+        run_case(0, 0, 0, 1'b1);
+      end
+      "rail_table": begin
+        load_case("rail_table");
         run_case(0, 0, 0, 1'b1);
       end
       "backpressure": test_backpressure();

@@ -260,6 +260,40 @@ def test_case_early_stops():
     assert flips[1] > 0
 
 
+def test_case_rail_table_figures():
+    # Figures of a plain 8-state Viterbi detector with exact path metrics
+    case = M.load_case('rail_table')
+    res = M.run_sector(case['beats'], case['len_units'], case['passes'], case['early_stop'],
+                       case['base_var'], case['table0'])
+    expected_table = {3: 0xf67f010c, 7: 0x807f010c, 8: 0x807f010c, 11: 0x807f010c}
+    assert res['dec_beats'][0] == 0xffffffffffffffff, '%016x' % res['dec_beats'][0]
+    for beat, value in expected_table.items():
+        assert res['final_table'][beat] == value, (beat, '%08x' % res['final_table'][beat])
+
+    # The bench reads the same figures from the case files
+    assert M.read_hex(os.path.join(case['dir'], 'dec.hex'))[0] == 0xffffffffffffffff
+    table = M.read_hex(os.path.join(case['dir'], 'tbl.hex'))
+    assert {beat: table[beat] for beat in expected_table} == expected_table
+
+
+def test_case_rail_table_stops_20_bit_path_metrics():
+    case = M.load_case('rail_table')
+    window = M.lane_windows(case['beats'], case['len_units'])[0]
+    n_end = M.geometry(case['len_units'])['n_end']
+    M.viterbi(window, case['table0'], n_end)
+    width = M.PM_WIDTH
+    M.PM_WIDTH = 20
+    try:
+        M.viterbi(window, case['table0'], n_end)
+    except M.ModelError as e:
+        message = str(e)
+    else:
+        message = 'no error'
+    finally:
+        M.PM_WIDTH = width
+    assert 'sample 267, state 7' in message, message
+
+
 def test_case_sizes():
     total = 0
     for dirpath, _dirs, files in os.walk(gen_cases.CASES_DIR):
