@@ -32,7 +32,7 @@ EST_RTL  = rtl/nre_pkg.sv $(sort $(wildcard rtl/nre_estimator*.sv)) rtl/nre_cloc
 TOP_RTL  = $(sort $(wildcard rtl/*.sv))
 SYNTH    = flow/synth/synth.sh flow/synth/common.mk flow/synth/synth.tcl flow/synth/abc_target.script
 
-.PHONY: lane-synth est-synth top-synth
+.PHONY: lane-synth est-synth top-synth top-synth-netlist
 lane-synth:
 	$(STAGE) build/synth/nre_lane/1_synth.v $(LANE_RTL) $(SYNTH) flow/synth/nre_lane.mk constraints/nre_lane.func.sdc \
 	  -- sh flow/synth/synth.sh nre_lane $(THREADS)
@@ -45,6 +45,13 @@ top-synth: lane-views est-views
 	$(STAGE) build/synth/nre_top/1_synth.v $(TOP_RTL) $(SYNTH) flow/synth/nre_top.mk flow/synth/blackbox_parameters.tcl \
 	  build/nre_lane/nre_lane.lef build/nre_estimator/nre_estimator.lef constraints/nre_top.func.sdc \
 	  -- sh flow/synth/synth.sh nre_top $(THREADS)
+
+# The top's netlist alone, for checks that need no partition views. The
+# flow's database after synthesis is left out, since it reads the routed
+# partitions' abstracts.
+top-synth-netlist:
+	$(STAGE) build/synth_netlist/nre_top/1_synth.v $(TOP_RTL) $(SYNTH) flow/synth/nre_top.mk flow/synth/blackbox_parameters.tcl \
+	  constraints/nre_top.func.sdc -- sh flow/synth/synth.sh nre_top $(THREADS) netlist
 
 # Lane partition
 
@@ -161,11 +168,9 @@ include scripts/handoff_docs.mk
 
 # Continuous integration, the README's test command. The bench, mutants and the
 # lock run on the top's configuration; the lane is placed and checked, and the
-# estimator is held to its constraints on its netlist. The top's netlist
-# check stays out, since the top's synthesis needs the routed partitions'
-# abstracts.
+# estimator and the top are held to their constraints on their netlists.
 .PHONY: ci ci-tests ci-signoff est-early-synth top-early-synth
-ci: ci-tests ci-signoff ci-flow lane-check est-early-synth
+ci: ci-tests ci-signoff ci-flow lane-check est-early-synth top-early-synth
 
 ci-tests:
 	python3 tests/test_model.py
@@ -178,8 +183,12 @@ ci-signoff:
 est-early-synth: est-synth
 	$(SIGNOFF) signoff/nre_estimator.toml --early build/synth/nre_estimator/1_synth.v --out build/signoff/nre_estimator.early_synth
 
-top-early-synth: top-synth
-	$(SIGNOFF) signoff/nre_top.toml --early build/synth/nre_top/1_synth.v --out build/signoff/nre_top.early_synth
+# The partitions are black boxes here, with their RTL's ports and no timing
+# arcs. Their views are pointed at a folder that the build never writes, so
+# that a tree with routed partitions is judged as a clean clone is.
+top-early-synth: top-synth-netlist
+	$(SIGNOFF) signoff/nre_top.toml -D views=build/no_views --early build/synth_netlist/nre_top/1_synth.v \
+	  --out build/signoff/nre_top.early_synth
 
 # Scan shift through every chain of the routed partitions and top
 .PHONY: check-scan

@@ -1,11 +1,24 @@
 #!/bin/sh
 # Synthesize one level with ORFS and copy its netlist to build/synth/LEVEL/1_synth.v
-# usage: synth.sh LEVEL THREADS
+# usage: synth.sh LEVEL THREADS [netlist]
 
 set -eu
 level=$1
 threads=$2
 work=build/synth/$level
+target=synth
+
+# With "netlist" the flow stops at Yosys's netlist and works in
+# build/synth_netlist/LEVEL. The flow's database after synthesis reads the
+# partitions' abstracts, which exist only once the partitions are routed, and a
+# folder of its own keeps this run from touching the full flow's files.
+if [ "${3:-}" = netlist ]; then
+    work=build/synth_netlist/$level
+    target=$PWD/$work/results/asap7/$level/base/1_2_yosys.v
+    set -- WORK_HOME="$PWD/$work"
+else
+    set --
+fi
 
 # DONT_USE_CELLS goes on the command line because the platform's config.mk
 # overwrites it. DFFHQx4 is added because it has no scan twin.
@@ -19,6 +32,6 @@ make -j1 -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG=flow/synth/$level.mk \
     NUM_CORES="$threads" \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*" \
-    clean_synth synth
+    "$@" clean_synth "$target"
 
 cp "$work/results/asap7/$level/base/1_2_yosys.v" "$work/1_synth.v"
