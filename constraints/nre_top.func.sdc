@@ -17,11 +17,14 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Test controls
-# Case analysis holds the scan enables and the clock gates' test pins at the
-# value of each mode, so that shift paths are timed only in shift mode.
+# Case analysis holds scan_mode at each mode's value, and scan_en low in the
+# functional mode. In shift scan_en is left free, as in the partitions, so
+# that the shift and the capture edge are both timed at the shift clock.
 set test_value [expr {$nre_mode eq "shift" ? 1 : 0}]
-set_case_analysis $test_value [get_ports scan_en]
 set_case_analysis $test_value [get_ports scan_mode]
+if {$nre_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -79,6 +82,14 @@ set_input_delay {*}$apb_clock -max $apb_scan_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_clock -max $apb_scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[8]}]
+
+# Scan enable
+# It reaches both clocks' chains, so it is timed against each. 300 ps at the
+# port leaves 330 ps of the partitions' scan_en budget of 630 ps to the top.
+set_input_delay {*}$core_clock -max 300 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_clock -max 300 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
 
 # Resets
 # rst_n and apb_rst_n are asynchronous and reach only the two reset

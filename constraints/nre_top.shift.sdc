@@ -1,4 +1,4 @@
-# nre_top constraints in scan shift: both clocks at 100 MHz, scan_en and scan_mode high
+# nre_top constraints in scan shift: both clocks at 100 MHz, scan_mode high and scan_en free
 
 set nre_mode shift
 source constraints/nre_top.func.sdc

@@ -132,6 +132,9 @@ proc record {mode kind args} {
         }
       }
       foreach port [names_of port [lindex $args end]] {
+        if {[dict exists $constraints $mode $port clock]} {
+          set clock [lsort -unique [concat [dict get $constraints $mode $port clock] $clock]]
+        }
         dict set constraints $mode $port clock $clock
         dict set constraints $mode $port kind [string map {_ " "} $kind]
         foreach side $sides {
@@ -216,16 +219,20 @@ proc budget {mode port} {
     return {"" "" "" "" ""}
   }
   set entry [dict get $constraints $mode $port]
+  if {[dict exists $entry case]} {
+    return [list "" "" "" "" "held at [dict get $entry case]"]
+  }
   if {[dict exists $entry kind]} {
     set clock [dict get $entry clock]
-    return [list $clock [format %.0f [dict get $periods $mode $clock]] \
+    set period [lsort -unique [lmap name $clock {dict get $periods $mode $name}]]
+    if {[llength $period] != 1} {
+      fail "$port is timed to clocks of different periods in $mode"
+    }
+    return [list $clock [format %.0f $period] \
       [format %.0f [dict get $entry min]] [format %.0f [dict get $entry max]] [dict get $entry kind]]
   }
   if {[dict exists $periods $mode $port]} {
     return [list $port [format %.0f [dict get $periods $mode $port]] "" "" "clock source"]
-  }
-  if {[dict exists $entry case]} {
-    return [list "" "" "" "" "held at [dict get $entry case]"]
   }
   if {[dict exists $entry max_delay]} {
     set note [format "max delay %.0f ps" [dict get $entry max_delay]]
@@ -245,8 +252,11 @@ foreach name $names {
   if {$func_kind eq "" || $shift_kind eq ""} {
     fail "$name has no constraint in [expr {$func_kind eq "" ? "func" : "shift"}]"
   }
-  if {$clock ne $shift_clock} {
+  if {$clock ne $shift_clock && $clock ne "" && $shift_clock ne ""} {
     fail "$name is timed to $clock in func and to $shift_clock in shift"
+  }
+  if {$clock eq ""} {
+    set clock $shift_clock
   }
   set kind $func_kind
   if {$func_kind ne $shift_kind} {
@@ -339,7 +349,7 @@ foreach {group patterns} $groups {
       "     - $edge" \
       "     - $layer" \
       "     - [format "%.1f to %.1f" $span_from $span_to]" \
-      "     - [expr {$clock eq "" ? "--" : "``$clock``"}]" \
+      "     - [expr {$clock eq "" ? "--" : [join [lmap name $clock {string cat `` $name ``}] " and "]}]" \
       "     - [budget_text $func_period $func_min $func_max $func_kind]" \
       "     - [budget_text $shift_period $shift_min $shift_max $shift_kind]"
   }

@@ -65,6 +65,14 @@ name = "scan_out*"
 output_pct = [0.0, 40.0]
 load_ff = 5.0
 
+# scan_en is free in shift mode. Its 300 ps at the port leaves 330 ps of the
+# partitions' scan_en budget to the top's distribution.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+
 # Clocks, resets and test controls
 [[timing.port]]
 name = "*"

@@ -26,6 +26,10 @@ close $handle
 
 set ::clock_tree_built 1
 read_sdc $view_sdc
+
+# scan_en is freed so that the views carry its setup and hold arcs, which
+# the top times in shift mode. The top's functional mode holds it low.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 read_spef $build_dir/6_final.spef
 

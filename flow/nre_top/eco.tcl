@@ -146,14 +146,17 @@ puts "port buffers $buffered"
 # Slews, with scan_en free as in placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_case_analysis 0 [get_ports scan_mode]
 
 # Hold at this corner alone, so that the port budgets' reference is this
 # corner's mean clock arrival. Flat timing reads hold across the partitions'
-# pins a few ps worse than their views do, hence the margin.
+# pins a few ps worse than their views do, hence the margin. scan_en stays
+# free, as in the repair at global route, so that its shift paths are
+# repaired too.
 set lifted [lift_fences]
 repair_timing -hold -hold_margin 12 -setup_margin 0
 restore_fences $lifted
+set_case_analysis 0 [get_ports scan_en]
 
 assign_to_fences
 detailed_placement {*}$detail_place_args

@@ -231,16 +231,14 @@ near the mean arrival of the level's registers, taken at that corner from the
 level's own layout and parasitics. The register and its arrivals are named in
 each file's header, so a file holds for its own corner only.
 
-In shift mode both clocks run at 100 MHz (10,000 ps) with scan_mode high. The
-top also holds scan_en high, and the partitions leave it free so that shift
-and capture are both timed. The functional models already carry the scan
-ports (scan_in setup and hold, scan_out clock to output), but they hold
-scan_en low. Shift timing at the chip level therefore takes the shift models
-(``*_shift_*.lib``) with the shift constraints. A partition's shift model adds
-the scan_en arcs, and the top's drops the arcs of the functional ports, which
-scan_en high cuts off from their registers. The top's shift models are built
-on the partitions' shift models. The sign-off times the top in both modes
-with the partitions' functional models.
+In shift mode both clocks run at 100 MHz (10,000 ps) with scan_mode high, and
+every level leaves scan_en free so that shift and capture are both timed. The
+functional models already carry the scan ports (scan_in setup and hold,
+scan_out clock to output), but they hold scan_en low. Shift timing at the chip
+level therefore takes the shift models (``*_shift_*.lib``) with the shift
+constraints, which add the scan_en arcs. The top's shift models are built on
+the partitions' shift models. The sign-off times the top in both modes with
+the partitions' views from their own flows, which carry the scan_en arcs too.
 
 The timing models list the supplies VDD and VSS as input pins without timing,
 as OpenROAD writes them. The netlists leave them unconnected.
