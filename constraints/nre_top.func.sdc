@@ -84,12 +84,19 @@ set_output_delay {*}$apb_clock -max $apb_scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[8]}]
 
 # Scan enable
-# It reaches both clocks' chains, so it is timed against each. 300 ps at the
-# port leaves 330 ps of the partitions' scan_en budget of 630 ps to the top.
+# It reaches the chains of both clocks and is timed against each chain's own
+# clock. 300 ps at the port leaves 330 ps of the partitions' scan_en budget of
+# 630 ps to the top.
 set_input_delay {*}$core_clock -max 300 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_clock -max 300 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
+
+# The delay against one clock says nothing of the other clock's chains, whose
+# clock arrives some 280 ps apart, so scan_en is not timed from one clock to
+# the other's registers.
+set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
 
 # Resets
 # rst_n and apb_rst_n are asynchronous and reach only the two reset

@@ -28,6 +28,28 @@ global_placement -density $place_density
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# scan_en's partition pins
+# repair_design strings the top's scan flops on one line of repeaters, and the
+# partitions' pins came at its far end, 560 ps from the port at FF. They get a
+# buffer of their own amid them, and so a branch of their own.
+set dbu [$block getDbUnitsPerMicron]
+set partition_pins {}
+set sum_x 0.0
+set sum_y 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_pins [get_pins [$inst getName]/scan_en]
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+}
+set scan_net [get_nets -of_objects [lindex $partition_pins 0]]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_full_name $scan_net] -load_pins $partition_pins \
+  -location [list [expr {$sum_x / [llength $partition_pins]}] [expr {$sum_y / [llength $partition_pins]}]] \
+  -buffer_name scan_en_partitions -net_name scan_en_partitions
+
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
