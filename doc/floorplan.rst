@@ -216,7 +216,7 @@ Pin plan
    * - ``apb_*``, ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``,
        ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - north
-     - 160 um centred on the centre column
+     - 62 um centred on the centre column, within the control block's width
 
 Pins on the west and east edges are on M4 and those on the north edge on M5,
 at least 0.192 um apart.
@@ -349,6 +349,21 @@ parasitics").
 
 Routing
 -------
+
+Between each partition and the die's north or south edge lie 1.35 um without
+rows, and the partitions' abstracts leave the last 0.7 um of that side open as
+well. A wire there can have no repeater. On the development build of the new
+outline the global router sent 22 to 37 of the buses from the control block to
+the east strip that way, 176 um along the top of lane 1 on M2 and M4, and 32
+pins then broke the slew limit of 320 ps (worst 708.9 ps). The floorplan
+closes M1 to M5 over these corridors and over a 2.16 um band inside each
+partition's outer edge. M6 stays open: at 11.9 ohm/um against 46.2 on M2 a
+wire across a lane there keeps its slew, and the global router still has a
+place for the few wires that the mid channel cannot take. On the development
+build with the corridors closed, global routing converged with no overflow in
+36 rounds, 10 wires crossed on M6, and the global-route stage ended with no
+slew miss. The north pins sit above the control block, within its width,
+since no wire can reach them over a lane.
 
 Everything that crosses between the west half and the centre column passes
 the cut at the lanes' inner edge (x = 203.3 um) inside the mid channel,
