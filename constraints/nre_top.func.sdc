@@ -93,10 +93,16 @@ set_input_delay {*}$apb_clock -max 300 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
 
 # The delay against one clock says nothing of the other clock's chains, whose
-# clock arrives some 280 ps apart, so scan_en is not timed from one clock to
-# the other's registers.
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+# clock arrives some 280 ps apart. Between the clocks scan_en is a crossing:
+# it changes only between shift and capture, so it is bounded by one 10 ns
+# apb_clk period in either direction and its hold is not checked.
+set scan_enable_crossings [list \
+  [list -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks clk]] \
+  [list -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_clk]]]
+foreach crossing $scan_enable_crossings {
+  set_max_delay $apb_period -ignore_clock_latency {*}$crossing
+  set_false_path -hold {*}$crossing
+}
 
 # Resets
 # rst_n and apb_rst_n are asynchronous and reach only the two reset
