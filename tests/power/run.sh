@@ -30,7 +30,7 @@ for level in $levels; do
 done
 bench="tb/nre_tb_pkg.sv tb/nre_tb.sv"
 for file in $bench rtl/sim/fakeram_256x128.v rtl/sim/fakeram_256x64.v constraints/nre_top.func.sdc \
-            "$here/dump.sv" "$here/cell_models.v" "$here/power.tcl"; do
+            "$here/dump.sv" "$here/trace.vlt" "$here/cell_models.v" "$here/power.tcl"; do
   [ -f "$file" ] || fail "check inputs: FAIL (missing $file)"
 done
 mkdir -p "$build" || fail "check inputs: FAIL (cannot create $build)"
@@ -104,7 +104,7 @@ echo "check models: PASS ($(wc -l <"$build/cells.txt") cells, $((SECONDS - start
 # Gate-level bench, built again only when a netlist, model or bench file changed
 # Both tops are kept: the bench and the dump module beside it.
 start=$SECONDS
-sources="$bench $here/dump.sv $netlist_files $build/models.v $here/cell_models.v rtl/sim/fakeram_256x128.v rtl/sim/fakeram_256x64.v"
+sources="$here/trace.vlt $bench $here/dump.sv $netlist_files $build/models.v $here/cell_models.v rtl/sim/fakeram_256x128.v rtl/sim/fakeram_256x64.v"
 simulator="$build/obj/Vnre_power"
 # The job count stays out of the command, so that it does not force a rebuild.
 export POWER_JOBS=$threads
@@ -132,6 +132,9 @@ simulate() {
   timeout 3600 "$simulator" +test=$test +dump_file="$build/$test.vcd" +dump_from_ns=$from +dump_to_ns=$to \
     >"$build/${test}_dump.log" 2>&1
   grep -q "^DUMP " "$build/${test}_dump.log" && [ -s "$build/$test.vcd" ] || { echo "no dump"; return; }
+  local reals
+  reals=$(sed -n '1,/\$enddefinitions/p' "$build/$test.vcd" | grep -c '\$var real ')
+  [ "$reals" -eq 0 ] || { echo "$reals real variables in the dump, which the VCD reader cannot take"; return; }
   echo "window $from $to"
 }
 for test in workload idle; do
