@@ -46,10 +46,14 @@ proc read_alignment {file} {
   set handle [open $file r]
   while {[gets $handle line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    if {[llength $line] != 9 || ![string is double -strict [lindex $line 1]]} {
+
+    # Fields as written, since a gate's name keeps the backslashes of its
+    # escaped brackets (u_regfile.g_table\[11\]...), which list parsing drops.
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 9 || ![string is double -strict [lindex $fields 1]]} {
       error "unparsed line in $file: $line"
     }
-    lassign $line gate earliest latest mean count total earliest1 - -
+    lassign $fields gate earliest latest mean count total earliest1 - -
     dict set rows $gate [list $earliest $latest $mean $count $total [expr {$earliest1 - $earliest}]]
   }
   close $handle
