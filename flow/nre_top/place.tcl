@@ -31,8 +31,10 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # scan_en's partition pins
 # repair_design strings the top's scan flops on one line of repeaters, and the
-# partitions' pins came at its far end, 560 ps from the port at FF. They get a
-# buffer of their own amid them, and so a branch of their own.
+# partitions' pins came at its far end, 1.0 ns after the port at SS. They get
+# a buffer of their own amid them, and the flops another beside the port
+# (buffer_ports skips scan_en, which is held by case analysis there), so that
+# the line starts after the split.
 set dbu [$block getDbUnitsPerMicron]
 set partition_pins {}
 set sum_x 0.0
@@ -45,10 +47,22 @@ foreach inst [$block getInsts] {
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }
 }
-set scan_net [get_nets -of_objects [lindex $partition_pins 0]]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_full_name $scan_net] -load_pins $partition_pins \
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net scan_en -load_pins $partition_pins \
   -location [list [expr {$sum_x / [llength $partition_pins]}] [expr {$sum_y / [llength $partition_pins]}]] \
   -buffer_name scan_en_partitions -net_name scan_en_partitions
+
+set flop_pins {}
+foreach iterm [[$block findNet scan_en] getITerms] {
+  set name [[$iterm getInst] getName]
+  if {[$iterm isInputSignal] && ![string match scan_en_partitions* $name]} {
+    lappend flop_pins [get_pins $name/[[$iterm getMTerm] getName]]
+  }
+}
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net scan_en -load_pins $flop_pins -location [list $port_x $port_y] \
+  -buffer_name scan_en_flops -net_name scan_en_flops
 
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
