@@ -1,7 +1,7 @@
 `verilator_config
 
-// Verilator dumps the whole design whatever scope $dumpvars names, and the
-// bench's real variables then reach the VCD, whose reader takes an identifier
-// that begins with # for a time. Only the DUT's signals are traced.
+// The simulator dumps the whole design whatever scope $dumpvars names, and
+// the bench's real variables then reach the VCD, whose reader takes an
+// identifier that begins with # for a time. Only the DUT's signals are traced.
 tracing_off -scope "nre_tb" -levels 1
 tracing_off -scope "nre_power_dump" -levels 1
