@@ -48,6 +48,11 @@ set channel_sites 200
 set strip_min     6.0
 set fence_halo    1.08
 
+# Rows beyond each partition's halo at the die's north and south edges. The
+# global router sends the wires that the mid channel's crossings cannot take
+# along these edges, and a repeater must be able to stand there.
+set edge_rows     2
+
 set place_density 0.60
 set scan_chains   9
 set scan_exclude  {*_sync.*}

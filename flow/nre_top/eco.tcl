@@ -148,9 +148,15 @@ foreach bterm [$block getBTerms] {
 puts "port buffers $buffered"
 
 # Slews, with scan_en free as in placement
+# The resizer has parasitics only for the nets it read, so a buffer that it
+# inserts is sized for no wire. A BUFx2 so placed drove a 180 um net along
+# the die's edge and cost 215 ps, so only strong buffers may go in here.
+set weak_buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_* */BUFx6f_* */BUFx8_* */BUFx10_* */BUFx12_*}]
+set_dont_use $weak_buffers
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
+unset_dont_use $weak_buffers
 
 # Hold at this corner alone, so that the port budgets' reference is this
 # corner's mean clock arrival. Flat timing reads hold across the partitions'

@@ -41,8 +41,9 @@ set column_width [expr {$estimator_width + 2 * $channel}]
 
 # Die at 2:1
 # The height follows from two lanes and the mid channel, and the strips take
-# what the width leaves. Wide lanes make the die taller instead.
-set lane_rows [expr {int(ceil($lane_height / $row_height)) + 1}]
+# what the width leaves. Wide lanes make the die taller instead. Each lane
+# takes its rows, its halo and the edge rows beyond it.
+set lane_rows [expr {int(ceil($lane_height / $row_height)) + int(ceil($fence_halo / $row_height)) + $edge_rows}]
 set height [expr {2 * $edge + (2 * $lane_rows + $mid_rows) * $row_height}]
 set width [expr {max(2 * $height, 2 * $edge + 2 * $strip_min + 2 * $lane_width + $column_width)}]
 set width [expr {ceil($width / (4 * $site_width)) * 4 * $site_width}]
@@ -166,9 +167,8 @@ foreach name [dict keys $fences] {
 
 # Pins
 # Clocks, resets, APB and scan sit on the north edge above the control block,
-# where the clock tree starts, and within its width, since the corridors
-# above the lanes carry no wire. The streams face their strips, centred on
-# the mid channel.
+# where the clock tree starts, and within its width. The streams face their
+# strips, centred on the mid channel.
 set centre_x [expr {($column_x0 + $column_x1) / 2}]
 set mid_centre [expr {($mid_y0 + $mid_y1) / 2}]
 set north_ports [get_ports {apb_* clk rst_n scan_*}]
@@ -218,44 +218,5 @@ pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
-
-# Edge corridors
-# Between a partition and the die's north or south edge lie 1.35 um without
-# rows, and the partitions' abstracts leave the last 0.7 um of that side
-# unobstructed as well, so no repeater can stand there. The global router had
-# sent 22 to 37 wires from the control block to the east strip along the
-# corridor above lane 1, 176 um on M2 and M4 without a repeater, and they broke
-# the slew limit. M1 to M5 are closed in the corridors and in a band inside
-# each partition's edge. M6, with a quarter of M2's resistance, stays open,
-# so that the few wires the mid channel cannot take still cross within the
-# slew limit. The partitions' pins all face the mid channel, so none lies in
-# a corridor.
-set tech [ord::get_db_tech]
-set half_height [to_dbu [expr {$height / 2}]]
-set band [to_dbu [expr {2 * $fence_halo}]]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMin] > $half_height} {
-    set corridor [list [$box xMin] [expr {[$box yMax] - $band}] [$box xMax] [to_dbu $height]]
-  } else {
-    set corridor [list [$box xMin] 0 [$box xMax] [expr {[$box yMin] + $band}]]
-  }
-  lassign $corridor x0 y0 x1 y1
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pin [$iterm getBBox]
-    if {[$pin xMax] > $x0 && [$pin xMin] < $x1 && [$pin yMax] > $y0 && [$pin yMin] < $y1} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] lies in the edge corridor"
-    }
-  }
-  foreach layer {M1 M2 M3 M4 M5} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$corridor
-  }
-}
 
 write_db $build_dir/2_floorplan.odb
