@@ -158,6 +158,41 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 unset_dont_use $weak_buffers
 
+# Long single-load wires
+# A repeater that repair places from its own estimate can still leave one
+# wire of 140 um or more, which the global route may lay on M2, over the slew
+# limit on the extracted parasitics. Each such wire gets a BUFx16f halfway
+# along, which assign_to_fences puts on the nearest row.
+sta::with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set halfway 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $drivers] != 1 || [llength $loads] != 1} {
+    continue
+  }
+  set driver_inst [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
+  set load_inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  lassign [$driver_inst getLocation] x0 y0
+  lassign [$load_inst getLocation] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) < 140 * $dbu} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -net [get_full_name $net] -load_pins $pin \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -buffer_name slew_halfway_$halfway -net_name slew_halfway_net_$halfway
+  incr halfway
+}
+puts "halfway repeaters $halfway"
+
 # Hold at this corner alone, so that the port budgets' reference is this
 # corner's mean clock arrival. Flat timing reads hold across the partitions'
 # pins a few ps worse than their views do, hence the margin. scan_en stays
