@@ -25,10 +25,11 @@ point, the crossing of the mid channel and the centre column.
 The floorplan script (``flow/nre_top/floorplan.tcl``) finds every partition and
 port by query and takes the sizes from the partitions' abstracts, so the
 numbers below follow the abstracts when the partitions change. They are those
-of the development build of ``runs/partition_area.rst``, with the partitions
-mapped to the clock period and 109.08 um tall. The floorplan stage prints::
+of the fifth clean run's partitions (``runs/fifth_clean_run.rst``), with
+21-bit path metrics in the lanes, and of the top with edge rows built on
+them. The floorplan stage prints::
 
-    floorplan: die 465.480 x 232.740 um, strips 23.87 um, lane 174.53 x 109.08 um, estimator 44.93 x 109.08 um
+    floorplan: die 471.096 x 235.548 um, strips 24.95 um, lane 176.26 x 109.08 um, estimator 44.93 x 109.08 um
 
 Release 1.2 had lanes of 177.984 x 112.320 um, an estimator of 50.112 x
 112.320 um and a die of 478.440 x 239.220 um.
@@ -44,7 +45,7 @@ Sizes
      - height (um)
      - source
    * - lane partition
-     - 174.528
+     - 176.256
      - 109.080
      - lane abstract
    * - estimator partition
@@ -52,7 +53,7 @@ Sizes
      - 109.080
      - estimator abstract
    * - mid channel
-     - 415.584 (lane to lane)
+     - 419.040 (strip to strip)
      - 11.880 (44 rows)
      - set here
    * - plain channel beside the estimator
@@ -64,12 +65,12 @@ Sizes
      - full height
      - estimator and two channels
    * - west and east strips
-     - 23.87 each
+     - 24.95 each
      - full height
      - what the width leaves
    * - die
-     - 465.480
-     - 232.740
+     - 471.096
+     - 235.548
      - derived below
 
 Both channel widths sit a little under the 12 um limit, because the macro
@@ -84,19 +85,22 @@ Die size
 Each partition's width follows from its synthesized area at the starting
 utilization (54% for the lanes, 58% for the estimator) over a core of the
 partition's height less 1.08 um at each edge, rounded to a multiple of
-1.728 um. The lane holds 4,364.8 um2 of cells and 5,617.9 um2 of SRAMs, so at
-109.08 um it is 174.528 um wide, and the estimator's 2,686.8 um2 make it
+1.728 um. The lane holds 4,408.4 um2 of cells and 5,617.9 um2 of SRAMs, so at
+109.08 um it is 176.256 um wide, and the estimator's 2,686.8 um2 make it
 44.928 um wide.
 
-The die's height follows from the lanes. Each lane takes its own height
-rounded up to whole rows plus one row (405 rows of 0.27 um), the mid channel
-takes 44 rows, and the core sits 1.08 um inside the die on every side::
+The die's height follows from the lanes. Each lane takes its own height in
+whole rows, its halo of 1.08 um (4 rows) and the two edge rows beyond it
+(410 rows of 0.27 um), the mid channel takes 44 rows, and the core sits
+1.08 um inside the die on every side. The width is twice the height, rounded
+up to four sites, and the height is then half of it::
 
-    height = 2 * 1.08 + (2 * 405 + 44) * 0.27 = 232.74 um
-    width  = 2 * height                      = 465.48 um
+    height = 2 * 1.08 + (2 * 410 + 44) * 0.27 = 235.44 um
+    width  = 2 * height, up to 4 * 0.054 um   = 471.096 um
+    height = width / 2                        = 235.548 um
 
-The partitions and the centre column then need ``2 * 174.528 + 66.528 +
-2 * 1.08 = 417.74 um`` of the width, which leaves two strips of 23.87 um. A
+The partitions and the centre column then need ``2 * 176.256 + 66.528 +
+2 * 1.08 = 421.20 um`` of the width, which leaves two strips of 24.95 um. A
 strip is never narrower than 6 um. If wider partitions ask for more, the width
 grows and the height follows it to keep 2:1, and the extra height goes to the
 north and south edges.
@@ -106,16 +110,19 @@ the die's height falls while the width that the partitions need grows, and
 the two meet at about 104.76 um, where the strips are down to their 6 um
 floor and the die is 448.85 x 224.42 um. The strips hold the top's port logic
 (1,014 cells at the floorplan) and the room that repair needs beside it, so
-we keep them at the width
-they had in release 1.2 (24.30 um) and take the height that comes closest to
-it: 109.08 um (404 rows), for a die of 108,336 um2 against
-114,451 um2 in release 1.2. The SRAM columns (84 um of sample SRAM, or two
+we chose the height that kept them closest to their release 1.2 width
+(24.30 um): 109.08 um (404 rows). The die was then 465.48 x 232.74 um with
+strips of 23.87 um. The path metrics' extra bit (:doc:`specification`,
+section Trellis) added 43.6 um2 of cells to the lane and one 1.728 um step
+to its width, and the edge rows added 2.7 um to the height and so 5.4 um to
+the width. The die is now 471.096 x 235.548 um (110,966 um2, against
+114,451 um2 in release 1.2 and the specification's 114,500 um2). The SRAM columns (84 um of sample SRAM, or two
 42 um decision SRAMs with a 2 um gap) fit in its 106.92 um core with about
 20 um to spare.
 
 The first outline of the specification (lane about 152 x 99 um, die about
 424 x 212 um) assumed 54% for the lanes at 0.11 um2 a cell. The lanes now need
-174.528 x 109.080 um at that utilization, which makes the die 10% wider and
+176.256 x 109.080 um at that utilization, which makes the die 10% wider and
 10% taller than the outline.
 
 Placement of the partitions
@@ -350,20 +357,17 @@ parasitics").
 Routing
 -------
 
-Between each partition and the die's north or south edge lie 1.35 um without
-rows, and the partitions' abstracts leave the last 0.7 um of that side open as
-well. A wire there can have no repeater. On the development build of the new
-outline the global router sent 22 to 37 of the buses from the control block to
-the east strip that way, 176 um along the top of lane 1 on M2 and M4, and 32
-pins then broke the slew limit of 320 ps (worst 708.9 ps). The floorplan
-closes M1 to M5 over these corridors and over a 2.16 um band inside each
-partition's outer edge. M6 stays open: at 11.9 ohm/um against 46.2 on M2 a
-wire across a lane there keeps its slew, and the global router still has a
-place for the few wires that the mid channel cannot take. On the development
-build with the corridors closed, global routing converged with no overflow in
-36 rounds, 10 wires crossed on M6, and the global-route stage ended with no
-slew miss. The north pins sit above the control block, within its width,
-since no wire can reach them over a lane.
+Between each partition and the die's north or south edge the global router
+finds horizontal tracks that the mid channel's crossings lack, and it takes
+the wires that a crossing cannot hold along a lane there, 180 um. A repeater
+must be able to stand on such a wire, so two rows of cells run along the
+north and south edges beyond the partitions' halos, over the whole width of
+the die (``edge_rows``), and only the buffers that repair adds are placed
+there. The fifth clean run had no rows there: it closed M1 to M5 along the
+edges and left M6 open, the router still sent about 35 wires that way, and
+the top failed its slew limit on 9 pins (run record "Top slew misses along
+the die's edges"). The north pins sit above the control block, within its
+width.
 
 Everything that crosses between the west half and the centre column passes
 the cut at the lanes' inner edge (x = 203.3 um) inside the mid channel,

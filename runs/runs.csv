@@ -57,3 +57,11 @@ partition_area,2026-12-25,nre_top,grt,0.0084,0.0,0.0099,0,,,,d66bc8c,development
 partition_area,2026-12-25,nre_top,final,,,0.0120,0,0,,14066,d66bc8c,development build; sign-off FAIL on electrical (32 pins over slew; wire1159/A 708.9 ps) and rebuilt; 390 ECO hold buffers
 top_hold_fences,2026-12-25,nre_top,grt,,,,,,,,4f9068b,release 1.2 tree-stage database with hold margin 80 ps: release flow failed legalization on 4109 buffers; fences lifted: 3992 buffers then RSZ-0060
 top_hold_fences,2026-12-25,nre_top,grt,-0.0826,-0.4528,,,,3713.4,33387,4f9068b,stress run: hold margin 80 ps and no buffer limit; fences lifted; 20195 hold buffers placed; stage ended with status 0
+top_edge_corridors,2026-12-25,nre_top,grt,,,,0,,,,c3937a1,development build with the scan_en split before its commit; corridors open; 26 overflow rounds; 39 wires along lane 1's top edge; 23 slew misses after the stage (wire1112/A 481.7 ps)
+top_edge_corridors,2026-12-25,nre_top,grt,0.0130,0.0,0.0101,0,,,,e8de5d6,development build; M1 to M5 closed in the edge corridors; 36 overflow rounds; 10 wires on M6; no slew miss after the stage
+fifth_clean_run,2026-12-25,nre_lane,final,0.0104,0.0,0.0042,0,0,4910.4,35187,2f77ca8,clean checkout; 21-bit path metrics; SIGNOFF PASS 27; workload 43.0 mW
+fifth_clean_run,2026-12-25,nre_estimator,final,0.0145,0.0,0.0091,0,0,3022.9,19427,2f77ca8,clean checkout; SIGNOFF PASS 26; workload 6.0 mW
+fifth_clean_run,2026-12-25,nre_top,grt,0.0072,0.0,0.0096,0,,,,2f77ca8,clean checkout; corridors closed on M1 to M5; 44 overflow rounds; 2 slew misses after the stage
+fifth_clean_run,2026-12-25,nre_top,final,-0.0540,-0.0973,0.0121,0,0,2265.4,13580,2f77ca8,clean checkout; SIGNOFF FAIL on electrical (9 pins over slew; wire778/A 649.6 ps) slack and rebuilt; flat setup -54.0 ps
+top_edge_corridors,2026-12-25,nre_top,grt,0.0414,0.0,0.0100,0,,,,d9c4a21,edge rows on the fifth clean run's partitions; 24 overflow rounds; 2 slew misses after the stage
+top_edge_corridors,2026-12-25,nre_top,final,0.0907,0.0,0.0121,0,,,,d9c4a21,edge rows; signoff electrical and slack only: 1 pin over slew (wire971/A 392.2 ps)
