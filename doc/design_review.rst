@@ -242,3 +242,17 @@ each decision and table beat against the reference model.
        plan's figure.
      - Partition synthesis and placement records in ``runs/``. As routed,
        the block counts 192,719 cells (second routed top, ``make cell-mix``).
+   * - R18
+     - An APB table may pair a high inverse variance with a high log
+       variance. Two add-compare-select candidates then differ by up to the
+       path metrics' spread plus one branch metric, 4 x 134,113 = 536,452,
+       which a 20-bit modulo compare orders wrongly above 2**19, and a lane
+       keeps the larger candidate (lane 0, window sample 267, state 7, with
+       the table and samples of the bench case ``rail_table``).
+     - high
+     - Path metrics are 21 bits and compared at 2**20 (Specification,
+       section Trellis). The reference model keeps exact path metrics beside
+       the modulo ones and stops when a choice differs.
+     - ``rail_table`` in ``test=stress`` and alone: it failed on five
+       output beats with 20 bits and passes with 21. The model's tests hold
+       it to the expected beats and to its stop at 20 bits.
