@@ -158,3 +158,57 @@ The other project checks passed in the run: boundary clocks, the clock tree
 scan shift through every chain of every level, and the four-state reset
 check. The top's DRC ran on the windows that the sign-off tool draws and
 passed.
+
+The top built again
+-------------------
+
+After the run, the top's floorplan got its edge rows and its ECO the strong
+buffers and the halfway repeaters (``runs/top_edge_corridors.rst``). The top
+was then built again from its floorplan to its GDS with the flow of
+``2c74409``, on this run's partitions and synthesized top netlist, in a
+build folder of its own. Its stages ran one after another outside ``make``,
+in the order that ``make`` runs them, so it is a development build and not a
+clean checkout. ``make handoff`` on it gave the committed top abstract and slow
+model (``e6151bc``). Its sign-off, with ``--record`` and this run's
+partition runs linked into its ``build/signoff`` so that ``levels`` finds
+them::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 231 of the die's 1152 windows; --seed draws others
+    PASS  levels       2 of 2 items passed
+    SIGNOFF PASS nre_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Setup +90.7 ps (SS) and hold +12.1 ps (FF) in both modes, worst slew
+290.8 ps at SS, port skew 13.2 ps at worst (limit 55.6 ps), static IR drop
+1.54% (limit 2.25%), 179.6 mW for the whole block on the workload at TT,
+13,455 top cells, 95,433 DRC markers in the 21 rules that stock blocks break
+too and none in the others.
+
+The first sign-off of that build, without the links, had passed every check
+but ``levels`` (29 passed). The project's checks on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - PASS: func SS setup +10.4 ps (inside a lane), hold +25.1 ps; FF setup
+       +275.1 ps, hold +4.2 ps; shift SS setup +771.6 ps, FF hold +4.2 ps
+   * - boundary clocks
+     - PASS: at SS the lanes' registers 19.0 to 19.9 ps before the top's
+       mean of 382.2 ps, the estimator's 10.0 ps after it
+   * - clock tree
+     - PASS: branch spread 16.6 ps at SS, lanes' clock pins 133.5 to
+       134.1 ps; 0 of 156 clock nets without registers over 10 um on M1 to M3
+   * - idle power
+     - PASS: 2.16%, 1.41 mW against 65.42 mW, 615,779 of 615,779 pins
+       annotated
+   * - cell mix
+     - PASS: 173,630 cells (top 13,455), SLVT 17.7%
+   * - scan shift
+     - PASS: the top's nine chains through the partitions
+   * - four-state reset check
+     - PASS on the RTL and on the netlist

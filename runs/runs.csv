@@ -65,3 +65,4 @@ fifth_clean_run,2026-12-25,nre_top,grt,0.0072,0.0,0.0096,0,,,,2f77ca8,clean chec
 fifth_clean_run,2026-12-25,nre_top,final,-0.0540,-0.0973,0.0121,0,0,2265.4,13580,2f77ca8,clean checkout; SIGNOFF FAIL on electrical (9 pins over slew; wire778/A 649.6 ps) slack and rebuilt; flat setup -54.0 ps
 top_edge_corridors,2026-12-25,nre_top,grt,0.0414,0.0,0.0100,0,,,,d9c4a21,edge rows on the fifth clean run's partitions; 24 overflow rounds; 2 slew misses after the stage
 top_edge_corridors,2026-12-25,nre_top,final,0.0907,0.0,0.0121,0,,,,d9c4a21,edge rows; signoff electrical and slack only: 1 pin over slew (wire971/A 392.2 ps)
+fifth_clean_run,2026-12-25,nre_top,final,0.0907,0.0,0.0121,0,0,2254.9,13455,2c74409,top built again at 2c74409 on the fifth clean run's partitions (development build); SIGNOFF PASS 30; flat timing and project checks PASS; idle 2.16%

@@ -10,10 +10,11 @@ the decisions go to the LDPC decoder and the final table to the main soft
 detector. The block is built in ASAP7 for a 900 MHz core clock: four lane
 partitions with five SRAMs each, one estimator partition and a top.
 
-![The routed top: four lanes with five SRAMs each, the estimator at the centre south, the control block's cells above it, the west and east strips, and the repeaters in the mid channel between the lanes](doc/images/nre_top_layout.png)
+![The routed top: four lanes with five SRAMs each, the estimator at the centre south, the control block's cells above it, the west and east strips, and the repeaters in the mid channel between the lanes and in the edge rows](doc/images/nre_top_layout.png)
 
 The picture is drawn by `scripts/top_picture.py`
-(`make top-picture`), from the fourth clean run's databases (commit `f85092e`).
+(`make top-picture`), from the top built at commit `2c74409` on the fifth
+clean run's partitions.
 
 ## Status
 
@@ -37,22 +38,33 @@ the same databases. **Release 1.1** is commit `d90e70c`
 (`runs/release_1.0.rst`). The repository holds no release tags; each
 release is named by its commit.
 
-Main has moved on from release 1.2 towards release 1.3, which is not yet
-built from a clean checkout or released. The partitions are now mapped to the
-clock period instead of for the least delay (`flow/synth/synth.tcl`,
-`runs/partition_area.rst`), and their height is 109.08 um, from which the
-die is derived again at 465.48 x 232.74 um (108,336 um2; `doc/floorplan.rst`).
-The top's hold repairs now run with its fences lifted, so that the repair's
-own legalization can no longer fail inside a strip (`runs/top_hold_fences.rst`).
-On a development build of `d66bc8c` the lane signed off (**SIGNOFF PASS**,
-27 checks) with 34,855 placed cells (38,529 in release 1.2), 4,873.1 um2 of
-standard cells (5,292.2) and 43.1 mW on the workload (43.7), at setup
-+21.0 ps and hold +5.9 ps. The estimator signed off with 26 checks, 19,427
-cells (22,606), 3,022.9 um2 (3,338.6) and 6.0 mW (6.3), at +14.5 and
-+9.1 ps. The top of that build did not sign off: 32 pins over the slew
-limit on wires across lane 1, and the idle-power check could not read its
-activity dumps (both listed below). The RTL is unchanged. The table below is
-still release 1.2's.
+Main has moved on from release 1.2. The lanes' path metrics are one bit
+wider (21 bits, compared at 2**20), because two add-compare-select candidates
+can differ by 536,452, more than the 2**19 that a 20-bit compare can order;
+an APB table at the rails made a lane keep the larger candidate (bench case
+`rail_table`, Specification, Trellis). In the top's shift mode `scan_en` is
+now free with input delays, so its paths into the partitions and the top's
+scan flops are timed. CI runs the top's early sign-off again, on a netlist
+of the top with the partitions as black boxes. The partitions are mapped to
+the clock period (`runs/partition_area.rst`) and are 109.08 um tall. The
+top's floorplan has two rows of repeaters along its north and south edges,
+beyond the partitions' halos, and its ECO splits the long wires that are
+still over the slew limit (`runs/top_edge_corridors.rst`); the die is
+471.096 x 235.548 um (110,966 um2).
+
+One `make -j3 signoff` from a clean checkout of commit `2f77ca8` with an
+empty build folder (the fifth clean run, `runs/fifth_clean_run.rst`) gave
+**SIGNOFF PASS** for the lane (27 checks) and the estimator (26), each with
+`--record`, and the partitions' scan shift passed. Its top, which still had
+no edge rows, failed `electrical` (9 pins over the 320 ps slew limit, worst
+649.6 ps), `slack` (setup -54.0 ps) and `rebuilt`, and flat timing failed on
+the same path. The top was then built again from its floorplan on that run's
+partitions, with the flow of commit `2c74409` (the development build of the
+run record). It gave **SIGNOFF PASS** with 30 checks, `rebuilt` and `levels`
+included, at setup +90.7 ps and hold +12.1 ps with no pin over the slew
+limit, and flat timing and every one of the project's checks passed on it:
+the top is signed off on that build, and the partitions by the fifth clean
+run. No clean checkout of `2c74409` has been built yet (Open items).
 
 Since release 1.1 the top's final stage lines up the strips' far-load clock
 branches on the routed top's extracted parasitics before its ECO
@@ -81,54 +93,63 @@ own and are clocked within 3.1 ps of each other at SS and at FF.
 
 **RTL freeze:** the RTL and testbench were frozen at commit `0e45403`. A
 later RTL change needs a reason from a report, a review or a failing test,
-written in its commit. There has been one: `d63cfb7` arms the lane's two
+written in its commit. There have been two. `d63cfb7` arms the lane's two
 assertions only after the first reset, because they fired in gate-level
-simulation before the lane's registered reset had acted. It is
-simulation-only, and the synthesized netlist did not change.
+simulation before the lane's registered reset had acted; it is
+simulation-only, and the synthesized netlist did not change. `f1854e7`
+widens the path metrics to 21 bits, because the bench case `rail_table`
+showed a lane keeping the larger candidate with 20 bits (it failed on five
+output beats before the change and passes after it).
 
-Figures come from the fourth clean run at commit `f85092e`, unless a row
-names another run. Sign-off figures are recorded in `runs/signoff.csv`.
-Records: `runs/partition_area.rst` (cells by unit, the mapping and the
-new outline), `runs/top_hold_fences.rst`, `runs/release_1.2.rst`, `runs/top_port_skew.rst` (the far-load
-branches aligned in the ECO), `runs/release_1.1.rst`, `runs/top_clock_branches.rst` (the top's
-clock branches on the clock layers), `runs/top_hold_buffers.rst` (the top's hold buffers),
+Figures come from the fifth clean run at commit `2f77ca8` for the partitions
+and the project's checks on them, and from the development top built at
+`2c74409` on that run's partitions for the top, the whole design and the
+flat checks, unless a row names another run. Release 1.2's signed-off
+figures are in `runs/release_1.2.rst`. Sign-off figures are recorded in
+`runs/signoff.csv`. Records: `runs/fifth_clean_run.rst`,
+`runs/top_edge_corridors.rst` (the top's slew misses along the die's edges),
+`runs/partition_area.rst` (cells by unit, the mapping and the outline),
+`runs/top_hold_fences.rst`, `runs/release_1.2.rst`, `runs/top_port_skew.rst`
+(the far-load branches aligned in the ECO), `runs/release_1.1.rst`,
+`runs/top_clock_branches.rst` (the top's clock branches on the clock layers),
+`runs/top_hold_buffers.rst` (the top's hold buffers),
 `runs/top_clock_channel.rst` (the top's clock tree and mid channel),
-`runs/xcheck_reset_faults.rst`,
-`runs/top_route_second.rst`, `runs/mutants_second.rst`.
+`runs/xcheck_reset_faults.rst`, `runs/top_route_second.rst`,
+`runs/mutants_second.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | longest pass, full sector | 11,000 cycles | 10,550 | bench `test=workload` |
 | pass turnaround | 256 cycles | 76 | bench `test=workload` |
-| bench on the RTL | every run passes | 12 of 12 | `signoff run`, every level |
-| coverage, lines and branches | 90% | 99.8% and 99.7% | `signoff run --only coverage` on the top (in CI) |
-| mutants, all / control | 26 of 30 / 14 of 20 | lane 26 / 19, estimator 28 / 17, top 29 / 18 | `signoff run`, every level; the top's in `make ci` |
-| lane sign-off | PASS | PASS (27 passed); release run PASS (28) | fourth clean run; release 1.2 |
-| estimator sign-off | PASS | PASS (26 passed); release run PASS (27) | fourth clean run; release 1.2 |
-| top sign-off | PASS | PASS (30 passed, `rebuilt` included); release run PASS (31) | fourth clean run; release 1.2 |
-| lane setup / hold, worst mode and corner | 0 | +17.0 ps / +5.9 ps | lane sign-off |
-| estimator setup / hold | 0 | +25.6 ps / +5.8 ps | estimator sign-off |
-| top setup / hold, own registers, partitions by their views | 0 | setup +56.4 ps (`dec_valid` at SS), hold +12.0 ps (FF), both modes at SS, TT and FF | top sign-off |
-| top port skew, clk | 55.6 ps | 15.8 ps: 10.2 ps at SS, 13.5 ps at TT, 15.8 ps at FF (`u_tbl_port`, late); release 1.1 27.4 ps at SS (`u_intake_west`, early) | top sign-off |
-| slew | 320 ps | worst 308.1 ps at SS (`_12219_/Y`), no pin over | top sign-off |
-| core clock, flat across both levels | met | SS setup +17.0 ps, hold +24.8 ps; FF setup +256.9 ps, hold +5.9 ps (inside a lane) | `make flat-timing` |
-| shift mode, flat | met | setup +821.9 ps, hold +12.6 ps (FF) | `make flat-timing` |
-| clock at partition boundaries | reported | at SS the lanes' registers 15.3 to 18.5 ps and the estimator's 0.9 ps before the top's mean of 400.9 ps; at FF -0.3 to +4.6 ps from the mean of 240.7 ps | `make boundary-clocks` |
-| top clock-gate branch spread, SS | a few tens of ps | 44.6 ps at the tree stage, 22.9 ps routed (42.3 ps in release 1.1) | `make clock-tree` |
-| lanes' clock pins, routed | within 5 ps | 151.5 to 154.6 ps at SS, 96.2 to 99.3 ps at FF (3.1 ps apart) | `make clock-tree` |
-| clock nets without registers on M1 to M3 | at most 10 um each | 4.1 um at most, 0 of 168 over | `make clock-tree` |
-| top hold buffers | most of the 2,893 of the second routed top gone | 159 in the tree stage, 319 at global route, 38 in the ECO (516), and 5 clock delay buffers of the alignment | tree stage, global route and ECO logs |
-| top global route overflow | 0 | 0 | `make top-grt` |
+| bench on the RTL | every run passes | 12 of 12 (the stress run holds `rail_table`) | `signoff run`, every level |
+| coverage, lines and branches | 90% | top 99.8% of lines and 99.7% of branches (363 of 364), lane 99.3%, estimator 100% | `signoff run`, every level |
+| mutants, all / control | 85% / 70% | lane 26 / 19, estimator 28 / 17, top 29 / 18 | `signoff run`, every level |
+| lane sign-off | PASS | PASS (27 passed) | fifth clean run |
+| estimator sign-off | PASS | PASS (26 passed) | fifth clean run |
+| top sign-off | PASS | PASS (30 passed, `rebuilt` and `levels` included) | development top (`2c74409`); the fifth clean run's own top: FAIL on slack, electrical and rebuilt |
+| lane setup / hold, worst mode and corner | 0 | +10.4 ps / +4.2 ps | lane sign-off |
+| estimator setup / hold | 0 | +14.5 ps / +9.1 ps | estimator sign-off |
+| top setup / hold, own registers, partitions by their views | 0 | setup +90.7 ps, hold +12.1 ps, both modes at SS, TT and FF | top sign-off |
+| top port skew, clk | 55.6 ps | 9.4 ps at SS, 5.1 ps at TT, 10.0 ps at FF (`u_dec_port`, func); 13.2 ps the worst of both modes | top sign-off |
+| slew | 320 ps | worst 290.8 ps at SS (`_16328_/B`), no pin over | top sign-off |
+| core clock, flat across both levels | met | SS setup +10.4 ps, hold +25.1 ps; FF setup +275.1 ps, hold +4.2 ps (inside a lane) | `make flat-timing` |
+| shift mode, flat | met | setup +771.6 ps, hold +4.2 ps (FF), `scan_en` timed | `make flat-timing` |
+| clock at partition boundaries | reported | at SS the lanes' registers 19.0 to 19.9 ps before the top's mean of 382.2 ps and the estimator's 10.0 ps after it; at FF -1.2 to +9.5 ps from the mean of 229.9 ps | `make boundary-clocks` |
+| top clock-gate branch spread | a few tens of ps | 16.6 ps at SS, 16.9 ps at FF, routed | `make clock-tree` |
+| lanes' clock pins, routed | within 5 ps | 133.5 to 134.1 ps at SS, 85.9 to 86.4 ps at FF | `make clock-tree` |
+| clock nets without registers on M1 to M3 | at most 10 um each | 0 of 156 over | `make clock-tree` |
+| top hold buffers | reported | 136 in the tree stage, 316 at global route, 32 in the ECO, and 2 clock delay buffers of the alignment | tree stage, global route and ECO logs |
+| top global route overflow | 0 | 0 after 24 rounds | global-route stage |
 | routing | no violation | 0 at every level | detailed route, `signoff run` routing |
-| DRC, LVS | clean | clean at every level (top: 231 of 1,152 windows drawn; 95,190 markers in the 20 rules that stock blocks break too, not judged by the tool) | sign-off runs |
-| static IR drop | 0.75% in a partition, 2.25% at the top, 3% added | lane 0.27%, estimator 0.22%, top 1.65% with each partition loaded with its own run's power; lane and top add to 1.92% | sign-off runs |
-| workload power, typical | reported | lane 43.7 mW, estimator 6.3 mW, whole block 182.7 mW | sign-off runs |
-| SLVT share | at most 32% per level and whole | lane 17.2%, estimator 6.3%, top 17.8%, whole 15.9% | `make cell-mix` |
-| cells | about 122,000 | 190,277 (lane 38,529 x 4, estimator 22,606, top 13,555), taps and fillers left out | `make cell-mix` |
-| scan shift through every chain | every chain | lane 4, estimator 4, top 9 (through the partitions): PASS | `make check-scan` |
-| idle standard-cell power | at most 15% of the workload's | 2.10% (1.44 mW against 68.63 mW, every pin annotated) | `make idle-power` |
+| DRC, LVS | clean | clean at every level (top: 231 of 1,152 windows drawn; 95,433 markers in the 21 rules that stock blocks break too, not judged by the tool) | sign-off runs |
+| static IR drop | 0.75% in a partition, 2.25% at the top, 3% added | lane 0.31%, estimator 0.40%, top 1.54% with each partition loaded with its own run's power; lane and top add to 1.85% | sign-off runs |
+| workload power, typical | reported | lane 43.0 mW, estimator 6.0 mW, whole block 179.6 mW | sign-off runs |
+| SLVT share | at most 32% per level and whole | lane 18.5%, estimator 12.0%, top 17.9%, whole 17.7% | `make cell-mix` |
+| cells | about 122,000 | 173,630 (lane 35,187 x 4, estimator 19,427, top 13,455), taps and fillers left out | `make cell-mix` |
+| scan shift through every chain | every chain | lane 4 and estimator 4 (fifth clean run), top 9 through the partitions: PASS | `make check-scan` |
+| idle standard-cell power | at most 15% of the workload's | 2.16% (1.41 mW against 65.42 mW, every one of 615,779 pins annotated); 2.19% on the fifth clean run's top | `make idle-power` |
 | four-state reset check | no control output unknown, every reset register known | PASS on the RTL and on a netlist of 608 registers; fails on `+skip_apb_reset` and `+skip_core_reset` | `bash tests/xcheck/run.sh` |
-| die, 2:1 | 2:1, at most 114,500 um2 | 478.44 x 239.22 um (114,451 um2) | `make top-floorplan` |
+| die, 2:1 | 2:1, at most 114,500 um2 | 471.096 x 235.548 um (110,966 um2) | top floorplan |
 
 `NUM_CLASSES` is 8: the first placement gave about 38,000 cells a lane, so the
 block is well above the planned 122,000 cells even at the smallest setting
@@ -138,29 +159,28 @@ SRAMs' share of the power and IR drop.
 
 ## Open items
 
+- The top's pass is on a development build: the top built at `2c74409`
+  on the fifth clean run's partitions, with its stages run outside `make`.
+  No clean checkout of the current flow has been built, so the design is
+  not yet signed off by one `make -j3 signoff`; that run is the next one.
+- The fifth clean run's own top failed on slew (9 pins, worst 649.6 ps),
+  setup (-54.0 ps) and `rebuilt`; the edge rows and the ECO's changes that
+  followed are what the development top adds (`runs/top_edge_corridors.rst`).
+  Its global route still needs 24 rounds of overflow removal against 13 in
+  release 1.2, since the control block's wires to the east strip meet the
+  lanes' pin fields at the mid channel's east crossing, 5.2 um from their
+  end.
+- No release was cut from this work; release 1.2 (`f85092e`) is the last
+  one, and its release runs and hand-off are in `runs/release_1.2.rst`.
 - The tree stage still lines up the far-load branches on an estimate that
   reads their long lines 13 to 24 ps too slow; the ECO corrects them in
   steps of one delay buffer (about 22 ps at SS and 13 ps at FF), so a
-  branch can stay up to half a step from the mean. The worst port register
-  is now `u_tbl_port` at FF, 15.8 ps after the mean, where the worst at FF
-  was 10.5 ps in release 1.1 (`runs/top_port_skew.rst`).
-- The east lanes' clock pins are still about 3 ps later than the west
-  ones, from the unequal routes of the partition tap's net.
+  branch can stay up to half a step from the mean (`runs/top_port_skew.rst`).
 - The top's global route repairs hold on its own parasitics and leaves
-  38 misses to the ECO on the extracted ones.
-- Release 1.3 is not built: the outline and mapping above need one clean
-  `make -j3 signoff`, release runs, a renewed top abstract and slow model
-  (the `rebuilt` check), and the pin plan, budgets and integration notes
-  regenerated from that run.
-- On the development build the top's `electrical` check failed: 32 pins over
-  320 ps at SS, worst `wire1159/A` at 708.9 ps. Repeaters of the output
-  lines from the control block to the mid channel stand in the die's top
-  rows, so one drives 178 um across the top of lane 1 and back
-  (`runs/partition_area.rst`).
-- On the same build the idle-power check could not run: OpenSTA's
-  `read_vcd` stopped with `Error: stoll` on both activity dumps. The cause
-  is not found.
-- The lane places 34,855 cells against an aim of 30,000. Mapping settings,
+  misses to the ECO on the extracted ones (38 hold buffers in the fifth
+  clean run).
+- The lane places 35,187 cells in the fifth clean run (34,855 with 20-bit
+  path metrics) against an aim of 30,000. Mapping settings,
   two branch-metric restructures and the mapping that was kept were tried;
   the branch metrics still hold about 1,213 cells a pattern against a hand
   count of about 950 (`runs/partition_area.rst`). A branch metric with one
@@ -170,8 +190,9 @@ SRAMs' share of the power and IR drop.
   legalization (a stress run placed 20,195 hold buffers), but at the flow's
   settings it stops at the resizer's default limit on inserted buffers
   (RSZ-0060) near 4,000 of them (`runs/top_hold_fences.rst`).
-- Margins are thin: flat hold is 5.9 ps at FF inside a lane, and the
-  partitions' own hold is 5.8 to 5.9 ps.
+- Margins are thin: flat hold is 4.2 ps at FF inside a lane, the lane's own
+  hold 4.2 ps and its setup 10.4 ps (21-bit path metrics), in the fifth
+  clean run.
 - Mutant survivors that only a bench at a partition's own ports could reach,
   and logic that no reachable state exercises, are listed in
   `runs/mutants_second.rst`. The bench has twelve runs, the most the
@@ -180,7 +201,7 @@ SRAMs' share of the power and IR drop.
   run; its other weaknesses are listed in `runs/xcheck_reset_faults.rst`.
 - The DRC deck at the top runs on the windows that the sign-off tool draws,
   not the whole die.
-- Cells are 190,277 in release 1.2 and 172,913 on the development build,
+- Cells are 190,277 in release 1.2 and 173,630 on the development top,
   against a plan of 122,000 (Design review, R17).
 
 ## Hand-off
@@ -226,9 +247,9 @@ Only a SIGNOFF PASS verdict of `signoff run` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make -j3 ci` | the test command that CI runs: model tests, SRAM model test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane through placement with its early sign-off and floorplan check, and early sign-off of the estimator and the top on their netlists (the top's with the partitions as black boxes); 8.3 minutes (495 s) in a clean clone with an empty HOME |
+| `make -j3 ci` | the test command that CI runs: model tests, SRAM model test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane through placement with its early sign-off and floorplan check, and early sign-off of the estimator and the top on their netlists (the top's with the partitions as black boxes); 8.1 minutes (485 s) in a clean clone with an empty HOME at commit `4becad4` |
 | `make` | every level from synthesis to GDS, with the partitions' views |
-| `make -j3 signoff` | everything from a clean checkout to GDS, `signoff run --record` on every level (the partitions while the top is built, the top after them) and the project's own checks; 1 h 53 min in the third clean run, 2 h 5 min in the fourth with the release runs beside it |
+| `make -j3 signoff` | everything from a clean checkout to GDS, `signoff run --record` on every level (the partitions while the top is built, the top after them) and the project's own checks; 1 h 53 min in the third clean run, 2 h 5 min in the fourth with the release runs beside it, 1 h 55 min in the fifth |
 | `make handoff` | the hand-off views, read back |
 | `make lane-gds`, `make est-gds`, `make top-gds` | one level to GDS (stages: synth, floorplan, pdn, scan, place, cts, grt, route, final, gds; the top's final stage is its ECO, after `make top-align` has measured its far-load branches) |
 | `make lane-views`, `make est-views` | a partition's abstract and its Liberty at SS, TT and FF, one corner a session |
