@@ -160,7 +160,9 @@ At power-up we bring the block out of reset as follows:
        the reset or just after it is held with ``apb_pready`` low and then
        served.
    * - both
-     - as ``rst_n``
+     - as ``rst_n``. An access begun while both are asserted is held until
+       the APB side leaves reset, and may then complete normally (Interface,
+       Resets).
 
 Streams
 -------

@@ -174,8 +174,8 @@ Registers
 ---------
 
 Registers are 32 bits wide and sit in the core domain. APB reads and writes
-cross to the core through the bridge, so an access takes six or seven
-``apb_clk`` cycles, setup phase included, outside resets. Bits not listed read
+cross to the core through the bridge, so an access to a register takes six or
+seven ``apb_clk`` cycles, setup phase included, outside resets. Bits not listed read
 as 0 and ignore writes.
 
 .. list-table::
@@ -270,8 +270,8 @@ pass 0 starts, ``RUNNING`` from then until the output streams start
 is done. ``PASS`` reads 0 from an accepted start until pass 1 starts.
 
 An access to an address that is not in the table, a write to a read-only
-register or a read of ``CONTROL`` completes with ``apb_pslverr`` high and has no
-effect. A read that completes with ``apb_pslverr`` returns 0.
+register or a read of ``CONTROL`` completes with ``apb_pslverr`` high after two
+``apb_clk`` cycles, setup phase included, and has no effect. A read that completes with ``apb_pslverr`` returns 0.
 
 Early stop
 ----------
