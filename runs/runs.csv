@@ -66,3 +66,6 @@ fifth_clean_run,2026-12-25,nre_top,final,-0.0540,-0.0973,0.0121,0,0,2265.4,13580
 top_edge_corridors,2026-12-25,nre_top,grt,0.0414,0.0,0.0100,0,,,,d9c4a21,edge rows on the fifth clean run's partitions; 24 overflow rounds; 2 slew misses after the stage
 top_edge_corridors,2026-12-25,nre_top,final,0.0907,0.0,0.0121,0,,,,d9c4a21,edge rows; signoff electrical and slack only: 1 pin over slew (wire971/A 392.2 ps)
 fifth_clean_run,2026-12-25,nre_top,final,0.0907,0.0,0.0121,0,0,2254.9,13455,2c74409,top built again at 2c74409 on the fifth clean run's partitions (development build); SIGNOFF PASS 30; flat timing and project checks PASS; idle 2.16%
+release_1_3,2026-12-25,nre_lane,final,0.0104,0.0,0.0042,0,0,4910.4,35187,76e3d50,sixth clean make signoff: SIGNOFF PASS 27; release run PASS 28; databases and views identical to the fifth clean run
+release_1_3,2026-12-25,nre_estimator,final,0.0145,0.0,0.0091,0,0,3022.9,19427,76e3d50,sixth clean make signoff: SIGNOFF PASS 26; release run PASS 27; databases and views identical to the fifth clean run
+release_1_3,2026-12-25,nre_top,final,0.0907,0.0,0.0121,0,0,2254.9,13455,76e3d50,sixth clean make signoff: SIGNOFF PASS 30; all project checks PASS; 1 h 39 min; release run PASS 31; 24 overflow rounds at global route; top databases from placement on identical to the development top at 2c74409
