@@ -25,9 +25,9 @@ point, the crossing of the mid channel and the centre column.
 The floorplan script (``flow/nre_top/floorplan.tcl``) finds every partition and
 port by query and takes the sizes from the partitions' abstracts, so the
 numbers below follow the abstracts when the partitions change. They are those
-of the fifth clean run's partitions (``runs/fifth_clean_run.rst``), with
-21-bit path metrics in the lanes, and of the top with edge rows built on
-them. The floorplan stage prints::
+of release 1.3 (the sixth clean run, run record "Release 1.3"), with 21-bit
+path metrics in the lanes and edge rows at the top. The floorplan stage
+prints::
 
     floorplan: die 471.096 x 235.548 um, strips 24.95 um, lane 176.26 x 109.08 um, estimator 44.93 x 109.08 um
 

@@ -13,70 +13,60 @@ partitions with five SRAMs each, one estimator partition and a top.
 ![The routed top: four lanes with five SRAMs each, the estimator at the centre south, the control block's cells above it, the west and east strips, and the repeaters in the mid channel between the lanes and in the edge rows](doc/images/nre_top_layout.png)
 
 The picture is drawn by `scripts/top_picture.py`
-(`make top-picture`), from the top built at commit `2c74409` on the fifth
-clean run's partitions.
+(`make top-picture`), from the sixth clean run at commit `76e3d50`
+(release 1.3).
 
 ## Status
 
-Release 1.2 is signed off at every level. One `make -j3 signoff` from a
-clean checkout with an empty build folder at commit `f85092e` (the fourth
+Release 1.3 is signed off at every level. One `make -j3 signoff` from a
+clean checkout with an empty build folder at commit `76e3d50` (the sixth
 clean run) rebuilt every level to GDS and gave **SIGNOFF PASS** for the lane
 (27 checks passed), the estimator (26) and the top (30), each with
 `--record`, and every one of the project's own checks passed in the same
 run: flat timing, boundary clocks, the top's clock tree by branch and by
 layer, idle power, cell mix, scan shift through every chain and the
-four-state reset check. The command ended after 2 h 5 min (7,477 s) with no error,
-every step's status file at 0, and `signoff/pending` is empty. What is
-still open is listed below. The DRC deck at the top ran on 231 of the die's
-1,152 windows, as the sign-off tool draws them.
+four-state reset check. The command ended after 1 h 39 min (5,948 s) with
+exit status 0, every step's status file at 0, and `signoff/pending` is
+empty. What is still open is listed below. The DRC deck at the top ran on
+231 of the die's 1,152 windows, as the sign-off tool draws them.
 
-**Release 1.2** is commit `f85092e`. Its release runs (`signoff run
---release`) passed on the fourth clean run's databases: lane 28 checks,
-estimator 27, top 31 (`runs/release_1.2.rst`), and `make handoff` passed on
-the same databases. **Release 1.1** is commit `d90e70c`
+**Release 1.3** is commit `76e3d50`. Its release runs (`signoff run
+--release`) passed on the sixth clean run's databases: lane 28 checks,
+estimator 27, top 31 (`runs/release_1.3.rst`), and `make handoff` passed
+on the same databases. **Release 1.2** is commit `f85092e`
+(`runs/release_1.2.rst`), **release 1.1** is commit `d90e70c`
 (`runs/release_1.1.rst`) and **release 1.0** is commit `b74ab56`
 (`runs/release_1.0.rst`). The repository holds no release tags; each
 release is named by its commit.
 
-Main has moved on from release 1.2. The lanes' path metrics are one bit
-wider (21 bits, compared at 2**20), because two add-compare-select candidates
-can differ by 536,452, more than the 2**19 that a 20-bit compare can order;
-an APB table at the rails made a lane keep the larger candidate (bench case
+Since release 1.2 the lanes' path metrics are one bit wider (21 bits,
+compared at 2**20), because two add-compare-select candidates can differ by
+536,452, more than the 2**19 that a 20-bit compare can order; an APB table
+at the rails made a lane keep the larger candidate (bench case
 `rail_table`, Specification, Trellis). In the top's shift mode `scan_en` is
-now free with input delays, so its paths into the partitions and the top's
+free with input delays, so its paths into the partitions and the top's
 scan flops are timed. CI runs the top's early sign-off again, on a netlist
 of the top with the partitions as black boxes. The partitions are mapped to
 the clock period (`runs/partition_area.rst`) and are 109.08 um tall. The
 top's floorplan has two rows of repeaters along its north and south edges,
 beyond the partitions' halos, and its ECO splits the long wires that are
 still over the slew limit (`runs/top_edge_corridors.rst`); the die is
-471.096 x 235.548 um (110,966 um2).
+471.096 x 235.548 um (110,966 um2). The fifth clean run (`2f77ca8`,
+`runs/fifth_clean_run.rst`), which had no edge rows yet, failed at the top
+on slew, setup and `rebuilt`, and those changes followed from it.
 
-One `make -j3 signoff` from a clean checkout of commit `2f77ca8` with an
-empty build folder (the fifth clean run, `runs/fifth_clean_run.rst`) gave
-**SIGNOFF PASS** for the lane (27 checks) and the estimator (26), each with
-`--record`, and the partitions' scan shift passed. Its top, which still had
-no edge rows, failed `electrical` (9 pins over the 320 ps slew limit, worst
-649.6 ps), `slack` (setup -54.0 ps) and `rebuilt`, and flat timing failed on
-the same path. The top was then built again from its floorplan on that run's
-partitions, with the flow of commit `2c74409` (the development build of the
-run record). It gave **SIGNOFF PASS** with 30 checks, `rebuilt` and `levels`
-included, at setup +90.7 ps and hold +12.1 ps with no pin over the slew
-limit, and flat timing and every one of the project's checks passed on it:
-the top is signed off on that build, and the partitions by the fifth clean
-run. No clean checkout of `2c74409` has been built yet (Open items).
+The sixth clean run repeated its predecessors exactly: its partition
+databases and views are byte for byte the fifth clean run's, and its top's
+databases from placement on, alignment files and final netlist are byte for
+byte those of the development top built at `2c74409` on the fifth clean
+run's partitions. Their GDS files differ only in the time they were
+written.
 
-Since release 1.1 the top's final stage lines up the strips' far-load clock
-branches on the routed top's extracted parasitics before its ECO
-(`flow/nre_top/align.tcl`, five clock delay buffers), which took the top's
-port skew from 27.4 to 15.8 ps (10.2 ps at SS) against the limit of 55.6 ps
-(`runs/top_port_skew.rst`), and the flow's synthesis make runs serially,
-since under the project's `-j3` it had started yosys twice at once for one
-level. Every partition database, netlist and view of the fourth clean run,
-and the top's databases up to detailed route, are byte for byte those of
-the third clean run; the top's alignment files, final database and final
-netlist are byte for byte those of the development run of
-`runs/top_port_skew.rst`. Their SPEF files differ only in the date line.
+The top's final stage lines up the strips' far-load clock branches on the
+routed top's extracted parasitics before its ECO
+(`flow/nre_top/align.tcl`, five clock delay buffers), which keeps the
+top's port skew at 10.0 ps or less in the functional mode against the limit
+of 55.6 ps (`runs/top_port_skew.rst`).
 
 The top's clock tree and mid channel were rebuilt at their causes
 (`runs/top_clock_channel.rst`): the clock gates' branches spread by tens of
@@ -87,9 +77,9 @@ floorplan page). The top's hold buffers then fell from 2,893 to 672
 the clock layers (`runs/top_clock_branches.rst`). Every clock net that
 drives no register now has a non-default rule, which the global router
 assigns layers to first, and a trunk can no longer fall to M2 where the
-lanes' buses fill the clock layers. A clean checkout had stopped at global
-route on such a trunk. The lanes' clock pins each hang on a buffer of their
-own and are clocked within 3.1 ps of each other at SS and at FF.
+lanes' buses fill the clock layers. The lanes' clock pins each hang on a
+buffer of their own and are clocked within 0.6 ps of each other at SS and
+at FF.
 
 **RTL freeze:** the RTL and testbench were frozen at commit `0e45403`. A
 later RTL change needs a reason from a report, a review or a failing test,
@@ -101,21 +91,18 @@ widens the path metrics to 21 bits, because the bench case `rail_table`
 showed a lane keeping the larger candidate with 20 bits (it failed on five
 output beats before the change and passes after it).
 
-Figures come from the fifth clean run at commit `2f77ca8` for the partitions
-and the project's checks on them, and from the development top built at
-`2c74409` on that run's partitions for the top, the whole design and the
-flat checks, unless a row names another run. Release 1.2's signed-off
-figures are in `runs/release_1.2.rst`. Sign-off figures are recorded in
-`runs/signoff.csv`. Records: `runs/fifth_clean_run.rst`,
-`runs/top_edge_corridors.rst` (the top's slew misses along the die's edges),
-`runs/partition_area.rst` (cells by unit, the mapping and the outline),
-`runs/top_hold_fences.rst`, `runs/release_1.2.rst`, `runs/top_port_skew.rst`
-(the far-load branches aligned in the ECO), `runs/release_1.1.rst`,
-`runs/top_clock_branches.rst` (the top's clock branches on the clock layers),
-`runs/top_hold_buffers.rst` (the top's hold buffers),
-`runs/top_clock_channel.rst` (the top's clock tree and mid channel),
-`runs/xcheck_reset_faults.rst`, `runs/top_route_second.rst`,
-`runs/mutants_second.rst`.
+Figures come from the sixth clean run at commit `76e3d50` and its release
+runs (release 1.3), unless a row names another run. Sign-off figures are
+recorded in `runs/signoff.csv`. Records: `runs/release_1.3.rst`,
+`runs/fifth_clean_run.rst`, `runs/top_edge_corridors.rst` (the top's slew
+misses along the die's edges), `runs/partition_area.rst` (cells by unit,
+the mapping and the outline), `runs/top_hold_fences.rst`,
+`runs/release_1.2.rst`, `runs/top_port_skew.rst` (the far-load branches
+aligned in the ECO), `runs/release_1.1.rst`, `runs/top_clock_branches.rst`
+(the top's clock branches on the clock layers), `runs/top_hold_buffers.rst`
+(the top's hold buffers), `runs/top_clock_channel.rst` (the top's clock
+tree and mid channel), `runs/xcheck_reset_faults.rst`,
+`runs/top_route_second.rst`, `runs/mutants_second.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -124,9 +111,9 @@ figures are in `runs/release_1.2.rst`. Sign-off figures are recorded in
 | bench on the RTL | every run passes | 12 of 12 (the stress run holds `rail_table`) | `signoff run`, every level |
 | coverage, lines and branches | 90% | top 99.8% of lines and 99.7% of branches (363 of 364), lane 99.3%, estimator 100% | `signoff run`, every level |
 | mutants, all / control | 85% / 70% | lane 26 / 19, estimator 28 / 17, top 29 / 18 | `signoff run`, every level |
-| lane sign-off | PASS | PASS (27 passed) | fifth clean run |
-| estimator sign-off | PASS | PASS (26 passed) | fifth clean run |
-| top sign-off | PASS | PASS (30 passed, `rebuilt` and `levels` included) | development top (`2c74409`); the fifth clean run's own top: FAIL on slack, electrical and rebuilt |
+| lane sign-off | PASS | PASS (27 passed; release run 28) | sixth clean run |
+| estimator sign-off | PASS | PASS (26 passed; release run 27) | sixth clean run |
+| top sign-off | PASS | PASS (30 passed, `rebuilt` and `levels` included; release run 31) | sixth clean run |
 | lane setup / hold, worst mode and corner | 0 | +10.4 ps / +4.2 ps | lane sign-off |
 | estimator setup / hold | 0 | +14.5 ps / +9.1 ps | estimator sign-off |
 | top setup / hold, own registers, partitions by their views | 0 | setup +90.7 ps, hold +12.1 ps, both modes at SS, TT and FF | top sign-off |
@@ -146,8 +133,8 @@ figures are in `runs/release_1.2.rst`. Sign-off figures are recorded in
 | workload power, typical | reported | lane 43.0 mW, estimator 6.0 mW, whole block 179.6 mW | sign-off runs |
 | SLVT share | at most 32% per level and whole | lane 18.5%, estimator 12.0%, top 17.9%, whole 17.7% | `make cell-mix` |
 | cells | about 122,000 | 173,630 (lane 35,187 x 4, estimator 19,427, top 13,455), taps and fillers left out | `make cell-mix` |
-| scan shift through every chain | every chain | lane 4 and estimator 4 (fifth clean run), top 9 through the partitions: PASS | `make check-scan` |
-| idle standard-cell power | at most 15% of the workload's | 2.16% (1.41 mW against 65.42 mW, every one of 615,779 pins annotated); 2.19% on the fifth clean run's top | `make idle-power` |
+| scan shift through every chain | every chain | lane 4, estimator 4, top 9 through the partitions: PASS | `make check-scan` |
+| idle standard-cell power | at most 15% of the workload's | 2.16% (1.41 mW against 65.42 mW, every one of 615,779 pins annotated) | `make idle-power` |
 | four-state reset check | no control output unknown, every reset register known | PASS on the RTL and on a netlist of 608 registers; fails on `+skip_apb_reset` and `+skip_core_reset` | `bash tests/xcheck/run.sh` |
 | die, 2:1 | 2:1, at most 114,500 um2 | 471.096 x 235.548 um (110,966 um2) | top floorplan |
 
@@ -159,27 +146,18 @@ SRAMs' share of the power and IR drop.
 
 ## Open items
 
-- The top's pass is on a development build: the top built at `2c74409`
-  on the fifth clean run's partitions, with its stages run outside `make`.
-  No clean checkout of the current flow has been built, so the design is
-  not yet signed off by one `make -j3 signoff`; that run is the next one.
-- The fifth clean run's own top failed on slew (9 pins, worst 649.6 ps),
-  setup (-54.0 ps) and `rebuilt`; the edge rows and the ECO's changes that
-  followed are what the development top adds (`runs/top_edge_corridors.rst`).
-  Its global route still needs 24 rounds of overflow removal against 13 in
+- The top's global route needs 24 rounds of overflow removal against 13 in
   release 1.2, since the control block's wires to the east strip meet the
   lanes' pin fields at the mid channel's east crossing, 5.2 um from their
-  end.
-- No release was cut from this work; release 1.2 (`f85092e`) is the last
-  one, and its release runs and hand-off are in `runs/release_1.2.rst`.
+  end. It converges with no overflow.
 - The tree stage still lines up the far-load branches on an estimate that
   reads their long lines 13 to 24 ps too slow; the ECO corrects them in
   steps of one delay buffer (about 22 ps at SS and 13 ps at FF), so a
   branch can stay up to half a step from the mean (`runs/top_port_skew.rst`).
 - The top's global route repairs hold on its own parasitics and leaves
-  misses to the ECO on the extracted ones (38 hold buffers in the fifth
+  misses to the ECO on the extracted ones (32 hold buffers in the sixth
   clean run).
-- The lane places 35,187 cells in the fifth clean run (34,855 with 20-bit
+- The lane places 35,187 cells in release 1.3 (34,855 with 20-bit
   path metrics) against an aim of 30,000. Mapping settings,
   two branch-metric restructures and the mapping that was kept were tried;
   the branch metrics still hold about 1,213 cells a pattern against a hand
@@ -191,8 +169,7 @@ SRAMs' share of the power and IR drop.
   settings it stops at the resizer's default limit on inserted buffers
   (RSZ-0060) near 4,000 of them (`runs/top_hold_fences.rst`).
 - Margins are thin: flat hold is 4.2 ps at FF inside a lane, the lane's own
-  hold 4.2 ps and its setup 10.4 ps (21-bit path metrics), in the fifth
-  clean run.
+  hold 4.2 ps and its setup 10.4 ps (21-bit path metrics), in release 1.3.
 - Mutant survivors that only a bench at a partition's own ports could reach,
   and logic that no reachable state exercises, are listed in
   `runs/mutants_second.rst`. The bench has twelve runs, the most the
@@ -201,7 +178,7 @@ SRAMs' share of the power and IR drop.
   run; its other weaknesses are listed in `runs/xcheck_reset_faults.rst`.
 - The DRC deck at the top runs on the windows that the sign-off tool draws,
   not the whole die.
-- Cells are 190,277 in release 1.2 and 173,630 on the development top,
+- Cells are 190,277 in release 1.2 and 173,630 in release 1.3,
   against a plan of 122,000 (Design review, R17).
 
 ## Hand-off
@@ -247,9 +224,9 @@ Only a SIGNOFF PASS verdict of `signoff run` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make -j3 ci` | the test command that CI runs: model tests, SRAM model test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane through placement with its early sign-off and floorplan check, and early sign-off of the estimator and the top on their netlists (the top's with the partitions as black boxes); 8.1 minutes (485 s) in a clean clone with an empty HOME at commit `4becad4` |
+| `make -j3 ci` | the test command that CI runs: model tests, SRAM model test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane through placement with its early sign-off and floorplan check, and early sign-off of the estimator and the top on their netlists (the top's with the partitions as black boxes); 7.7 minutes (464 s) in a clean clone with an empty HOME at commit `76e3d50` |
 | `make` | every level from synthesis to GDS, with the partitions' views |
-| `make -j3 signoff` | everything from a clean checkout to GDS, `signoff run --record` on every level (the partitions while the top is built, the top after them) and the project's own checks; 1 h 53 min in the third clean run, 2 h 5 min in the fourth with the release runs beside it, 1 h 55 min in the fifth |
+| `make -j3 signoff` | everything from a clean checkout to GDS, `signoff run --record` on every level (the partitions while the top is built, the top after them) and the project's own checks; 1 h 53 min in the third clean run, 2 h 5 min in the fourth with the release runs beside it, 1 h 55 min in the fifth, 1 h 39 min in the sixth with the release runs beside it |
 | `make handoff` | the hand-off views, read back |
 | `make lane-gds`, `make est-gds`, `make top-gds` | one level to GDS (stages: synth, floorplan, pdn, scan, place, cts, grt, route, final, gds; the top's final stage is its ECO, after `make top-align` has measured its far-load branches) |
 | `make lane-views`, `make est-views` | a partition's abstract and its Liberty at SS, TT and FF, one corner a session |
