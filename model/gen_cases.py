@@ -88,6 +88,13 @@ CASES = {
                           '(one pair from lanes 2 and 3 in the same cycle, one single record), '
                           'each class mean just below a step of the variance'),
 
+    # Errors of up to 255 LSB: every ideal sits near the low rail, so the
+    # position estimates reach the squarers' upper rows.
+    'low_rail': dict(len_units=4, passes=2, early_stop=0, base_var=64, seed=5,
+                     even_samples=True, ideals=(-128, -100),
+                     note='samples drawn evenly from -128 to 127 against a table whose ideal '
+                          'values are -128 and -100: position estimates up to about 900'),
+
     # Lane 0 meets two candidates 536,452 apart (4 x 134,113) at window sample
     # 267, state 7. A 20-bit path metric keeps the larger one there.
     'rail_table': dict(len_units=4, passes=1, early_stop=0, base_var=64,
@@ -133,6 +140,8 @@ def case_stream(name):
         return literal_stream(c['len_units'], c['literal'])
     if 'placed' in c:
         return placed_stream(c['len_units'], c['seed'], c['placed'])
+    if c.get('even_samples'):
+        return even_stream(c['len_units'], c['seed'])
     const_range = None
     if 'const_lane' in c:
         q = 64 * c['len_units']
@@ -155,6 +164,14 @@ def literal_stream(len_units, literal):
             raise ValueError('beat %d (%x) is outside the stream or wider than 64 bits' % (t, beat))
         beats[t] = beat
     return dict(beats=beats)
+
+
+def even_stream(len_units, seed):
+    """Samples drawn evenly from the whole 8-bit range, with no channel."""
+    rng = random.Random(seed)
+    count = 8 * nre_model.geometry(len_units)['stream_beats']
+    samples = [rng.randint(-128, 127) for _ in range(count)]
+    return dict(samples=samples, beats=nre_model.samples_to_beats(samples))
 
 
 def null_ends(st, len_units, seed, noise):
@@ -255,6 +272,10 @@ def case_table0(name):
         return table
     if c.get('table') == 'uneven':
         return channel.uneven_table(c['base_var'])
+    if 'ideals' in c:
+        # ideals[b] for the patterns whose newest bit is b
+        invvar, logvar = nre_model.inv_log(c['base_var'])
+        return [nre_model.pack_entry(c['ideals'][p >> 3], invvar, logvar) for p in range(16)]
     return channel.default_table(c.get('table_var', c['base_var']))
 
 
@@ -274,6 +295,9 @@ def generate(name):
     outcome = 'passes run %d, flips %s' % (res['passes_run'], res['flips'])
     if 'literal' in c:
         return texts, '%s, table and samples typed in: %s' % (settings, outcome), res
+    if c.get('even_samples'):
+        return texts, '%s, seed %d, samples drawn evenly, ideals %d and %d: %s' % (
+            settings, c['seed'], c['ideals'][0], c['ideals'][1], outcome), res
 
     errors = []
     for lanes in res['lanes']:

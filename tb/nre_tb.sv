@@ -778,6 +778,9 @@ module nre_tb;
           if (flips !== case_flips[current_pass - 1]) fail($sformatf("case %s FLIPS is %0d after pass %0d, expected %0d", case_name, flips, current_pass - 1, case_flips[current_pass - 1]));
         end
       end
+      if (current_pass >= 0 && status[STATUS_BUSY] && !status[STATUS_OUTPUT] && !status[STATUS_RUNNING]) begin
+        fail($sformatf("STATUS.RUNNING clear in pass %0d before the output streams started", current_pass));
+      end
       previous_poll = apb_done_cycle;
       if (!status[STATUS_BUSY] || status[STATUS_OUTPUT]) break;
       if (polls > 20000) abort_bench("STATUS polled 20000 times without the passes ending");
@@ -1469,8 +1472,8 @@ module nre_tb;
 
   // Short sectors at the edges of the arithmetic, one after another
   task automatic test_stress();
-    string names [6];
-    names = '{"noisy", "null_ends", "wide_width", "max_var", "rounding", "rail_table"};
+    string names [7];
+    names = '{"noisy", "null_ends", "wide_width", "max_var", "rounding", "low_rail", "rail_table"};
     foreach (names[i]) begin
       load_case(names[i]);
       run_case(0, 0, 0, 1'b1);
