@@ -39,6 +39,16 @@ on the same databases. **Release 1.2** is commit `f85092e`
 (`runs/release_1.0.rst`). The repository holds no release tags; each
 release is named by its commit.
 
+Since release 1.3 only the bench has changed. Three further draws of
+mutants at each level (`signoff run --only mutants --seed N`) missed the
+sign-off tool's 85% at the top and the estimator, although the release's
+own draw passed: no case gave the estimator's squarers a position estimate
+above 243 or a width above 126, and the bench's `STATUS` poll did not hold
+`RUNNING` through a sector. The bench case `low_rail` and a check of
+`RUNNING` raised four of those draws; four of nine still miss 85%
+(`runs/mutant_draws.rst`, Open items). The default draws and coverage are
+unchanged, and three further DRC draws at the top passed.
+
 Since release 1.2 the lanes' path metrics are one bit wider (21 bits,
 compared at 2**20), because two add-compare-select candidates can differ by
 536,452, more than the 2**19 that a 20-bit compare can order; an APB table
@@ -93,7 +103,8 @@ output beats before the change and passes after it).
 
 Figures come from the sixth clean run at commit `76e3d50` and its release
 runs (release 1.3), unless a row names another run. Sign-off figures are
-recorded in `runs/signoff.csv`. Records: `runs/release_1.3.rst`,
+recorded in `runs/signoff.csv`. Records: `runs/mutant_draws.rst` (further
+mutant and DRC draws on release 1.3), `runs/release_1.3.rst`,
 `runs/fifth_clean_run.rst`, `runs/top_edge_corridors.rst` (the top's slew
 misses along the die's edges), `runs/partition_area.rst` (cells by unit,
 the mapping and the outline), `runs/top_hold_fences.rst`,
@@ -108,9 +119,9 @@ tree and mid channel), `runs/xcheck_reset_faults.rst`,
 |---|---|---|---|
 | longest pass, full sector | 11,000 cycles | 10,550 | bench `test=workload` |
 | pass turnaround | 256 cycles | 76 | bench `test=workload` |
-| bench on the RTL | every run passes | 12 of 12 (the stress run holds `rail_table`) | `signoff run`, every level |
+| bench on the RTL | every run passes | 12 of 12 (the stress run holds `rail_table` and `low_rail`) | `signoff run`, every level |
 | coverage, lines and branches | 90% | top 99.8% of lines and 99.7% of branches (363 of 364), lane 99.3%, estimator 100% | `signoff run`, every level |
-| mutants, all / control | 85% / 70% | lane 26 / 19, estimator 28 / 17, top 29 / 18 | `signoff run`, every level |
+| mutants, all / control | 85% / 70% | lane 26 / 19, estimator 28 / 17, top 29 / 18 in the tool's default draw; draws of seeds 1 to 3 catch 26, 27, 26 in the lane, 25, 27, 25 in the estimator and 26, 25, 25 at the top, four under 85% | `signoff run`, every level, at `3aad1d5` (`runs/mutant_draws.rst`) |
 | lane sign-off | PASS | PASS (27 passed; release run 28) | sixth clean run |
 | estimator sign-off | PASS | PASS (26 passed; release run 27) | sixth clean run |
 | top sign-off | PASS | PASS (30 passed, `rebuilt` and `levels` included; release run 31) | sixth clean run |
@@ -170,6 +181,13 @@ SRAMs' share of the power and IR drop.
   (RSZ-0060) near 4,000 of them (`runs/top_hold_fences.rst`).
 - Margins are thin: flat hold is 4.2 ps at FF inside a lane, the lane's own
   hold 4.2 ps and its setup 10.4 ps (21-bit path metrics), in release 1.3.
+- Other mutant draws than the sign-off tool's default miss its 85%: with
+  seeds 1 to 3, the top catches 26, 25 and 25 of 30 and the estimator 25,
+  27 and 25 (`runs/mutant_draws.rst`). The survivors are the upper bits of
+  the estimator's width squarers and class sums, which no case reaches
+  (widths above 217, sums above 2**27), clock gates held open, reset and
+  status corners, and details of the lanes' sample store and branch
+  metrics. No test was written for the last three groups yet.
 - Mutant survivors that only a bench at a partition's own ports could reach,
   and logic that no reachable state exercises, are listed in
   `runs/mutants_second.rst`. The bench has twelve runs, the most the
@@ -205,7 +223,7 @@ provide and may assume.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file; `rtl/sim/` the SRAM simulation models |
 | `tb/` | the self-checking top-level testbench |
-| `model/` | the bit-exact reference model, the channel stimulus and the case generator |
+| `model/` | the bit-exact reference model, the channel stimulus, the case generator and the range of each case's jitter records |
 | `tests/` | generated cases, the model's tests, the four-state reset check, the SRAM model test, the scan shift simulation and the idle power check |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the OpenROAD stages of each level |
