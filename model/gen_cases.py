@@ -95,6 +95,10 @@ CASES = {
                      note='samples drawn evenly from -128 to 127 against a table whose ideal '
                           'values are -128 and -100: position estimates up to about 900'),
 
+    # Bit 12 of the lanes' last feed index is 0 at 4, 16 and 160 units
+    'mid_length': dict(len_units=96, passes=1, early_stop=0, base_var=64, seed=96,
+                       note='a sector of 96 units, one pass: the lanes feed 6,144 central samples'),
+
     # Lane 0 meets two candidates 536,452 apart (4 x 134,113) at window sample
     # 267, state 7. A 20-bit path metric keeps the larger one there.
     'rail_table': dict(len_units=4, passes=1, early_stop=0, base_var=64,

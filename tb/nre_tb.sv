@@ -1472,8 +1472,8 @@ module nre_tb;
 
   // Short sectors at the edges of the arithmetic, one after another
   task automatic test_stress();
-    string names [7];
-    names = '{"noisy", "null_ends", "wide_width", "max_var", "rounding", "low_rail", "rail_table"};
+    string names [8];
+    names = '{"noisy", "null_ends", "wide_width", "max_var", "rounding", "low_rail", "mid_length", "rail_table"};
     foreach (names[i]) begin
       load_case(names[i]);
       run_case(0, 0, 0, 1'b1);
