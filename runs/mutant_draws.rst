@@ -72,7 +72,7 @@ Caught of 30 (all) and of 20 (control), with the bench of release 1.3:
 Bold marks a draw under 85% (26 of 30). Most of the estimator's survivors,
 and two of the top's, sit in the upper bits of the estimator's squarers and
 carry-save trees, and ``model/record_range.py`` shows why. Across every
-bench case the largest position estimate is 243 and the largest width
+case of release 1.3's bench the largest position estimate is 243 and the largest width
 estimate 126 (case ``noisy``, lane 3, and ``null_ends``, lane 2), against a
 range of -1,020 to 1,020 (Specification, Jitter solver). The squarers take
 11-bit magnitudes, so their upper partial products never saw a one::
@@ -110,7 +110,19 @@ On the RTL as it is, every level's ``--only lock,design,bench,mutants,coverage``
 passed with both changes, and the default draws are unchanged: top 29 / 18,
 lane 26 / 19, estimator 28 / 17, with the same coverage.
 
-The same draws with both changes in the bench:
+The top's survivor in ``nre_lane_sample_store.sv:57`` (bit 12 of the
+lanes' last feed index stuck at 0) needs a sector whose index has that bit
+set. At 4, 16 and 160 units, the only lengths the cases used, it is 0. A
+third case, ``mid_length``, runs a sector of 96 units with one pass in the
+stress run, which now ends at 36 us of its 50 us limit. With one expected
+decision bit changed in a copy of its files, the stress run failed::
+
+    fail run/test=stress: BENCH FAIL, after: ERROR at 32663.956 ns: case mid_length decision beat 1 is 0x77ab5cbe59a4d110, expected 0x77ab5cbe59a4d111
+
+Every level's ``--only lock,design,bench,mutants,coverage`` passed again with
+all three changes, with the default draws and coverage unchanged.
+
+The same draws with the three changes in the bench:
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +132,7 @@ The same draws with both changes in the bench:
      - seed 2
      - seed 3
    * - top
-     - 26 / 19 (was 24)
+     - 27 / 19 (was 24)
      - **25** / 17 (was 24)
      - **25** / 19
    * - lane
@@ -134,8 +146,9 @@ The same draws with both changes in the bench:
 
 The new case caught the squarer survivors of the position trees (estimator
 seed 1, survivors 5 and 19; top seed 1, survivor 3; top seed 2, survivor
-17), and the new check the top's ``STATUS.RUNNING`` survivor (seed 1). Four
-of the nine draws still miss 85%.
+17), the new check the top's ``STATUS.RUNNING`` survivor (seed 1) and
+``mid_length`` the feed index (seed 1). Four of the nine draws still
+miss 85%.
 
 What survives
 -------------
@@ -164,12 +177,11 @@ The survivors left in these draws fall into four groups.
   the estimator's clear and drain counters (``nre_estimator.sv:119``,
   ``:186``, ``:204``).
 - **Lane details.** A branch metric's square bit
-  (``nre_lane_branch_metric.sv:83``), the sample store's pending start and
-  the top bit of its last feed index (``nre_lane_sample_store.sv:57``,
-  ``:181``, ``:183``), a record class bit and the end of the best-state
-  scan.
+  (``nre_lane_branch_metric.sv:83``), the sample store's pending start
+  (``nre_lane_sample_store.sv:181``, ``:183``), a record class bit and the
+  end of the best-state scan.
 
 We have not traced, mutant by mutant, why the bench misses the last three
-groups, and wrote no test for them in this round.
+groups, and wrote no further test for them.
 
 Not run: any draw on a gate-level netlist.

@@ -44,8 +44,9 @@ mutants at each level (`signoff run --only mutants --seed N`) missed the
 sign-off tool's 85% at the top and the estimator, although the release's
 own draw passed: no case gave the estimator's squarers a position estimate
 above 243 or a width above 126, and the bench's `STATUS` poll did not hold
-`RUNNING` through a sector. The bench case `low_rail` and a check of
-`RUNNING` raised four of those draws; four of nine still miss 85%
+`RUNNING` through a sector, and no case set bit 12 of the lanes' last feed
+index. The bench cases `low_rail` and `mid_length` and a check of `RUNNING`
+raised four of those draws; four of nine still miss 85%
 (`runs/mutant_draws.rst`, Open items). The default draws and coverage are
 unchanged, and three further DRC draws at the top passed.
 
@@ -119,9 +120,9 @@ tree and mid channel), `runs/xcheck_reset_faults.rst`,
 |---|---|---|---|
 | longest pass, full sector | 11,000 cycles | 10,550 | bench `test=workload` |
 | pass turnaround | 256 cycles | 76 | bench `test=workload` |
-| bench on the RTL | every run passes | 12 of 12 (the stress run holds `rail_table` and `low_rail`) | `signoff run`, every level |
+| bench on the RTL | every run passes | 12 of 12 (the stress run holds `rail_table`, `low_rail` and `mid_length`) | `signoff run`, every level |
 | coverage, lines and branches | 90% | top 99.8% of lines and 99.7% of branches (363 of 364), lane 99.3%, estimator 100% | `signoff run`, every level |
-| mutants, all / control | 85% / 70% | lane 26 / 19, estimator 28 / 17, top 29 / 18 in the tool's default draw; draws of seeds 1 to 3 catch 26, 27, 26 in the lane, 25, 27, 25 in the estimator and 26, 25, 25 at the top, four under 85% | `signoff run`, every level, at `3aad1d5` (`runs/mutant_draws.rst`) |
+| mutants, all / control | 85% / 70% | lane 26 / 19, estimator 28 / 17, top 29 / 18 in the tool's default draw; draws of seeds 1 to 3 catch 26, 27, 26 in the lane, 25, 27, 25 in the estimator and 27, 25, 25 at the top, four under 85% | `signoff run`, every level, with the bench of this commit (`runs/mutant_draws.rst`) |
 | lane sign-off | PASS | PASS (27 passed; release run 28) | sixth clean run |
 | estimator sign-off | PASS | PASS (26 passed; release run 27) | sixth clean run |
 | top sign-off | PASS | PASS (30 passed, `rebuilt` and `levels` included; release run 31) | sixth clean run |
@@ -182,7 +183,7 @@ SRAMs' share of the power and IR drop.
 - Margins are thin: flat hold is 4.2 ps at FF inside a lane, the lane's own
   hold 4.2 ps and its setup 10.4 ps (21-bit path metrics), in release 1.3.
 - Other mutant draws than the sign-off tool's default miss its 85%: with
-  seeds 1 to 3, the top catches 26, 25 and 25 of 30 and the estimator 25,
+  seeds 1 to 3, the top catches 27, 25 and 25 of 30 and the estimator 25,
   27 and 25 (`runs/mutant_draws.rst`). The survivors are the upper bits of
   the estimator's width squarers and class sums, which no case reaches
   (widths above 217, sums above 2**27), clock gates held open, reset and
