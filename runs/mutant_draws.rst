@@ -161,7 +161,10 @@ The survivors left in these draws fall into four groups.
   ideal value where the table's ideals span both rails. A table with
   ``invvar`` 0, whose ``logvar`` alone steers the trellis, was tried in the
   model: its streamed decisions stayed at 0 whatever cycle ``logvar``
-  favoured, and we did not follow it further. The classes' 36-bit sums
+  favoured. The cycle's phases are equally cheap, so the survivors never
+  merge and state 0's survivor is the same at every step. With ``invvar``
+  of 1 or 4, so that the samples pick a phase, pass 0 still gave no record,
+  and we did not follow it further. The classes' 36-bit sums
   pass 2**27 only in a long sector of large errors. Survivors: estimator
   ``nre_estimator_class.sv:58`` (bit 19 of a width square),
   ``nre_estimator_compress.sv:47`` (width trees), ``nre_estimator_class.sv:42``
