@@ -243,7 +243,7 @@ Only a SIGNOFF PASS verdict of `signoff run` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make -j3 ci` | the test command that CI runs: model tests, SRAM model test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane through placement with its early sign-off and floorplan check, and early sign-off of the estimator and the top on their netlists (the top's with the partitions as black boxes); 7.7 minutes (464 s) in a clean clone with an empty HOME at commit `74c278c` |
+| `make -j3 ci` | the test command that CI runs: model tests, SRAM model test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane through placement with its early sign-off and floorplan check, and early sign-off of the estimator and the top on their netlists (the top's with the partitions as black boxes); 7.6 minutes (458 s) in a clean clone with an empty HOME at commit `8596d8c` |
 | `make` | every level from synthesis to GDS, with the partitions' views |
 | `make -j3 signoff` | everything from a clean checkout to GDS, `signoff run --record` on every level (the partitions while the top is built, the top after them) and the project's own checks; 1 h 53 min in the third clean run, 2 h 5 min in the fourth with the release runs beside it, 1 h 55 min in the fifth, 1 h 39 min in the sixth with the release runs beside it |
 | `make handoff` | the hand-off views, read back |
