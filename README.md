@@ -196,7 +196,8 @@ SRAMs' share of the power and IR drop.
 - The four-state reset check sees a missing APB reset only in its netlist
   run; its other weaknesses are listed in `runs/xcheck_reset_faults.rst`.
 - The DRC deck at the top runs on the windows that the sign-off tool draws,
-  not the whole die.
+  not the whole die. Three further draws of 231 windows each passed on
+  release 1.3 (`runs/mutant_draws.rst`); their overlap was not counted.
 - Cells are 190,277 in release 1.2 and 173,630 in release 1.3,
   against a plan of 122,000 (Design review, R17).
 
