@@ -5,6 +5,8 @@ The four-state reset check (``tests/xcheck/run.sh``) simulates ``nre_top`` in
 Icarus from an all-unknown start. It holds both resets low for the specified
 minimum of 80 ns (Interface, section Resets), then watches the
 control outputs for 600 ``clk`` cycles and reads the ``ID`` register over APB.
+It then runs one sector of the case ``short`` (section First sector after the
+reset below).
 The options ``+skip_core_reset`` and ``+skip_apb_reset`` leave one reset high
 from time zero, so each run must fail.
 
@@ -149,6 +151,91 @@ through the core reset, the acknowledge toggle and a two-stage synchronizer.
 From 50 ns on it passes, so the specified 80 ns leaves at least 30 ns of
 margin, and the check does see a reset that is too short.
 
+First sector after the reset
+----------------------------
+
+The idle run above leaves the partitions' gated clocks off after the reset,
+so a register that the reset does not clear but that only changes while a
+sector runs stays unknown and unseen. ``registers.py`` cannot list it either,
+because it builds its list from the design under test, so a lost reset also
+drops the flip-flop from the list. One such fault in ``nre_estimator``, the
+end-marker and finalization state cleared by neither reset nor
+``ctl_clear``::
+
+    rtl/nre_estimator.sv, line 191
+    good:   if (!reset_n || clear_q) begin
+    fault:  if (!reset_n && clear_q) begin
+
+passed the whole check at ``3e65af3``, with 567 registers on the list
+instead of 608.
+
+After the idle run the bench now programs the case ``short`` over APB
+(settings, the 16 table entries and ``CONTROL.START``), streams its 192
+sample beats with no gaps and holds ``dec_ready`` and ``tbl_ready`` high.
+``sector_after_reset`` passes when every access completes without
+``apb_pslverr``, every sample beat is taken, the 16 decision beats and 16 table
+beats match ``dec.hex`` and ``tbl.hex`` with ``dec_first`` and ``tbl_first``
+on beat 0 only, and ``PASSES_RUN`` reads 2. ``outputs_known_in_sector``
+requires ``smp_ready``, ``dec_valid``, ``tbl_valid``, ``apb_pready``,
+``apb_pslverr`` and ``scan_out`` to be known in every cycle from the start to
+20 cycles after the last beat. ``dec_first`` and ``tbl_first`` qualify beats
+(Interface, section Sector operation), so they are compared on beats, and unknown
+values while their valid is low are only counted in a ``note:`` line.
+
+Runs of ``bash tests/xcheck/run.sh`` on the working tree on top of
+``3e65af3``, the fault in a copy of ``rtl/`` named by ``RTL_DIR``:
+
+.. list-table:: Outcome with the sector
+   :header-rows: 1
+
+   * - run
+     - RTL run
+     - netlist run
+   * - good, 68 s
+     - PASS: 16 and 16 beats right, 1,480 cycles
+     - PASS: 16 and 16 beats right, 0 of 608 registers unknown at the end
+   * - lost reset of the estimator's finalization state
+     - FAIL: no output beat in 6,000 cycles, ``PASSES_RUN`` 1
+     - FAIL: 36 decision and 44 table beats unknown, 126 unknown output
+       samples, 478 of 567 registers unknown at the end
+
+Good run::
+
+    netlist: check sector_after_reset: PASS (/work/main/tests/cases/short: 0 refused accesses, 192 of 192 sample beats taken, 16 of 16 decision beats (0 wrong), 16 of 16 table beats (0 wrong), PASSES_RUN 0x00000002 of 0x00000002, 1480 cycles)
+    netlist: check outputs_known_in_sector: PASS (1563 clk cycles, 0 unknown samples)
+    netlist: note: dec_first or tbl_first unknown with its valid low in 10 of 1563 clk cycles of the sector
+
+With the fault::
+
+    rtl: check sector_after_reset: FAIL (/work/main/tests/cases/short: 0 refused accesses, 192 of 192 sample beats taken, 0 of 16 decision beats (0 wrong), 0 of 16 table beats (0 wrong), PASSES_RUN 0x00000001 of 0x00000002, 6000 cycles)
+    netlist: check sector_after_reset: FAIL (/work/main/tests/cases/short: 0 refused accesses, 192 of 192 sample beats taken, 36 of 16 decision beats (36 wrong), 44 of 16 table beats (44 wrong), PASSES_RUN 0x0000000x of 0x00000002, 203 cycles)
+    netlist: check outputs_known_in_sector: FAIL (286 clk cycles, 126 unknown samples)
+    netlist: check registers_known_at_run_end: FAIL (478 of 567 registers unknown at 2477.400 ns)
+
+In the RTL run Icarus takes the ``else`` arms on the unknown counters, so
+the estimator never finalizes the table after pass 0 and the sector stops.
+In the netlist run the unknown ``reading`` flag reaches the broadcast bus
+and the sequencer. A run with no ``+case`` or with a folder that has no case
+files fails both sector checks.
+
+The ten unknown cycles of ``dec_first`` and ``tbl_first`` in the good run
+come before the first beat of each stream. The port skid registers load
+``out_first`` from the output blocks' ``out_first``, which reset does not
+clear (table below), while the valid flag is low.
+
+The testbench (Verilator, started from zeros) does not catch this fault, and
+we found no input within the specification that would let it. From a zero
+start the four registers are zero again whenever the block is idle: the
+sequencer leaves ``TABLE`` only after the estimator has sent entry 15, which
+is after its last read, and the finalization left at any moment takes at
+most 21 drain and 32 read cycles. A core reset of the specified 80 ns holds
+the partitions' clock enable high for about 72 ``clk`` cycles, so that
+remainder ends inside the reset. Only a shorter reset, or a power-up state
+with a larger remainder (``drain_count`` up to 31 and all end markers set
+give about 115 cycles, counted from the RTL, not simulated), leaves the
+finalization running into the next sector, where ``ctl_clear`` no longer
+stops it. The four-state run is where the unknown power-up state shows.
+
 Not checked
 -----------
 
@@ -218,16 +305,18 @@ Other limits of the check:
   known (``u_intake.in_valid`` from ``smp_valid``) reads known even without its
   reset, so its own missing reset is not seen.
 * The registers are checked at two instants, at the end of the reset and at
-  the end of the run (667 ns after release). The outputs are checked on every
+  the end of the run, after the sector. The outputs are checked on every
   cycle.
 * A known value can still be the wrong one. The check sees unknown values, not
   wrong reset values.
 * Only one reset sequence is simulated: both resets from an unknown start,
-  released together, with no traffic. A reset of one domain alone, a reset in
+  released together, with no traffic, and then one sector of the case
+  ``short`` (two passes, 4 units). A reset of one domain alone, a reset in
   mid-traffic and a release in each cycle of a bridge handshake are left to
-  the testbench.
+  the testbench. A register that is loaded before use in ``short`` but not in
+  a longer sector, or that matters only from the third pass on, is not seen.
 * The faults are resets that never go low. A reset that is stuck low or shorter
   than 80 ns is not among the options. The shorter lengths above were tried
   only in a copy of the bench.
-* The run takes 26 to 36 s on a loaded machine, most of it Icarus compiling the
-  2 MB netlist.
+* The run took 26 to 36 s before the sector was added and 68 s with it, about
+  47 s of that in the RTL run's sector.

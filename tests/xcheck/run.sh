@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Four-state reset simulation of nre_top in Icarus Verilog, on the RTL and on its yosys netlist
+# Four-state reset simulation of nre_top in Icarus Verilog, on the RTL and on its yosys netlist,
+# followed by one sector of the case tests/cases/short
 # Usage: tests/xcheck/run.sh [+skip_core_reset] [+skip_apb_reset]
 # RTL_DIR points to another copy of rtl/, BUILD_DIR to another build folder.
 set -uo pipefail
@@ -27,7 +28,9 @@ for file in "$rtl"/*.sv; do
   [ "$(basename "$file")" = nre_pkg.sv ] || sources+=("$file")
 done
 models=("$rtl"/sim/fakeram_*.v "$here/icg_model.v")
-for file in "${sources[@]}" "${models[@]}" "$here/xcheck_tb.sv" "$here/registers.py"; do
+case_dir="$root/tests/cases/short"
+for file in "${sources[@]}" "${models[@]}" "$here/xcheck_tb.sv" "$here/registers.py" \
+    "$case_dir"/{config,table0,smp,dec,tbl}.hex; do
   [ -f "$file" ] || fail "check compile: FAIL (missing $file)"
 done
 
@@ -38,7 +41,7 @@ simulate() {
   local name=$1 image=$2 checks=$3
   local log="$build/$name.log"
   shift 3
-  timeout 60 vvp -n "$image" "$@" >"$log" 2>&1
+  timeout 300 vvp -n "$image" "$@" >"$log" 2>&1
   local status=$?
   grep -E "^(check |note: |  [0-9])" "$log" | sed "s/^/$name: /"
   local unknown
@@ -75,7 +78,9 @@ if [ $status -ne 0 ] || [ ! -f "$build/rtl.vvp" ]; then
   fail "check rtl_compile: FAIL (iverilog exit $status, log in $build/rtl_compile.log)"
 fi
 echo "check rtl_compile: PASS"
-simulate rtl "$build/rtl.vvp" "handshake_low_in_reset apb_read_after_reset outputs_known_after_reset" "$@"
+sector_checks="sector_after_reset outputs_known_in_sector"
+simulate rtl "$build/rtl.vvp" "handshake_low_in_reset apb_read_after_reset outputs_known_after_reset $sector_checks" \
+  "+case=$case_dir" "$@"
 
 # Netlist
 # Icarus takes the else arm of an if and the default arm of a case on an
@@ -126,7 +131,8 @@ if [ $status -ne 0 ] || [ ! -f "$build/netlist.vvp" ]; then
 fi
 echo "check netlist_compile: PASS"
 simulate netlist "$build/netlist.vvp" \
-  "registers_known_at_reset_end handshake_low_in_reset apb_read_after_reset outputs_known_after_reset registers_known_at_run_end" "$@"
+  "registers_known_at_reset_end handshake_low_in_reset apb_read_after_reset outputs_known_after_reset $sector_checks registers_known_at_run_end" \
+  "+case=$case_dir" "$@"
 
 [ $failed -eq 0 ] || fail "check simulation: FAIL (see the lines above)"
 echo "xcheck: PASS"

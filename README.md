@@ -39,7 +39,8 @@ on the same databases. **Release 1.2** is commit `f85092e`
 (`runs/release_1.0.rst`). The repository holds no release tags; each
 release is named by its commit.
 
-Since release 1.3 only the bench has changed. Three further draws of
+Since release 1.3 only the bench and the four-state reset check have
+changed. Three further draws of
 mutants at each level (`signoff run --only mutants --seed N`) missed the
 sign-off tool's 85% at the top and the estimator, although the release's
 own draw passed: no case gave the estimator's squarers a position estimate
@@ -48,7 +49,11 @@ above 243 or a width above 126, and the bench's `STATUS` poll did not hold
 index. The bench cases `low_rail` and `mid_length` and a check of `RUNNING`
 raised four of those draws; four of nine still miss 85%
 (`runs/mutant_draws.rst`, Open items). The default draws and coverage are
-unchanged, and three further DRC draws at the top passed.
+unchanged, and three further DRC draws at the top passed. The four-state
+reset check now runs a sector of the case `short` after its idle cycles,
+because a lost reset of the estimator's finalization state passed it while
+the partitions' clocks were off. The Verilator testbench cannot show that
+fault within the specified reset length (`runs/xcheck_reset_faults.rst`).
 
 Since release 1.2 the lanes' path metrics are one bit wider (21 bits,
 compared at 2**20), because two add-compare-select candidates can differ by
@@ -147,7 +152,7 @@ tree and mid channel), `runs/xcheck_reset_faults.rst`,
 | cells | about 122,000 | 173,630 (lane 35,187 x 4, estimator 19,427, top 13,455), taps and fillers left out | `make cell-mix` |
 | scan shift through every chain | every chain | lane 4, estimator 4, top 9 through the partitions: PASS | `make check-scan` |
 | idle standard-cell power | at most 15% of the workload's | 2.16% (1.41 mW against 65.42 mW, every one of 615,779 pins annotated) | `make idle-power` |
-| four-state reset check | no control output unknown, every reset register known | PASS on the RTL and on a netlist of 608 registers; fails on `+skip_apb_reset` and `+skip_core_reset` | `bash tests/xcheck/run.sh` |
+| four-state reset check | no control output unknown, every reset register known | PASS on the RTL and on a netlist of 608 registers; fails on `+skip_apb_reset` and `+skip_core_reset`. With the sector of `short` added after release 1.3: both sector checks PASS on the RTL and the netlist, and they fail on a lost reset of the estimator's finalization state (`runs/xcheck_reset_faults.rst`) | `bash tests/xcheck/run.sh` |
 | die, 2:1 | 2:1, at most 114,500 um2 | 471.096 x 235.548 um (110,966 um2) | top floorplan |
 
 `NUM_CLASSES` is 8: the first placement gave about 38,000 cells a lane, so the
@@ -195,6 +200,10 @@ SRAMs' share of the power and IR drop.
   sign-off tool takes.
 - The four-state reset check sees a missing APB reset only in its netlist
   run; its other weaknesses are listed in `runs/xcheck_reset_faults.rst`.
+- A lost reset of the estimator's end-marker and finalization registers
+  is caught only by the four-state reset check's sector. The testbench and
+  the sign-off tool's mutant runs start from zeros, where the finalization
+  left at a reset ends inside any reset of the specified 80 ns.
 - The DRC deck at the top runs on the windows that the sign-off tool draws,
   not the whole die. Three further draws of 231 windows each passed on
   release 1.3 (`runs/mutant_draws.rst`); their overlap was not counted.
