@@ -152,7 +152,7 @@ tree and mid channel), `runs/xcheck_reset_faults.rst`,
 | cells | about 122,000 | 173,630 (lane 35,187 x 4, estimator 19,427, top 13,455), taps and fillers left out | `make cell-mix` |
 | scan shift through every chain | every chain | lane 4, estimator 4, top 9 through the partitions: PASS | `make check-scan` |
 | idle standard-cell power | at most 15% of the workload's | 2.16% (1.41 mW against 65.42 mW, every one of 615,779 pins annotated) | `make idle-power` |
-| four-state reset check | no control output unknown, every reset register known | PASS on the RTL and on a netlist of 608 registers; fails on `+skip_apb_reset` and `+skip_core_reset`. With the sector of `short` added after release 1.3: both sector checks PASS on the RTL and the netlist, and they fail on a lost reset of the estimator's finalization state (`runs/xcheck_reset_faults.rst`) | `bash tests/xcheck/run.sh` |
+| four-state reset check | no control output unknown, every reset register known | PASS on the RTL and on a netlist of 608 registers; fails on `+skip_apb_reset` and `+skip_core_reset`. With the sector of `short` added after release 1.3: both sector checks PASS on the RTL and the netlist at commit `209564f` (`make -j3 ci`), and they fail on a lost reset of the estimator's finalization state (`runs/xcheck_reset_faults.rst`) | `bash tests/xcheck/run.sh` |
 | die, 2:1 | 2:1, at most 114,500 um2 | 471.096 x 235.548 um (110,966 um2) | top floorplan |
 
 `NUM_CLASSES` is 8: the first placement gave about 38,000 cells a lane, so the
@@ -253,7 +253,7 @@ Only a SIGNOFF PASS verdict of `signoff run` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make -j3 ci` | the test command that CI runs: model tests, SRAM model test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane through placement with its early sign-off and floorplan check, and early sign-off of the estimator and the top on their netlists (the top's with the partitions as black boxes); 7.6 minutes (458 s) in a clean clone with an empty HOME at commit `8596d8c` |
+| `make -j3 ci` | the test command that CI runs: model tests, SRAM model test, four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` on the top, the lane through placement with its early sign-off and floorplan check, and early sign-off of the estimator and the top on their netlists (the top's with the partitions as black boxes); 8.3 minutes (496 s) in a clean clone with an empty HOME at commit `209564f` |
 | `make` | every level from synthesis to GDS, with the partitions' views |
 | `make -j3 signoff` | everything from a clean checkout to GDS, `signoff run --record` on every level (the partitions while the top is built, the top after them) and the project's own checks; 1 h 53 min in the third clean run, 2 h 5 min in the fourth with the release runs beside it, 1 h 55 min in the fifth, 1 h 39 min in the sixth with the release runs beside it |
 | `make handoff` | the hand-off views, read back |
